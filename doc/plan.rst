@@ -537,7 +537,10 @@ their read multiplexers. ``SERVICES`` is therefore set to 64, and the
 planned sizes are corrected to about 50,000 cells for the partition (50,483
 after the timing changes, with the hierarchy that the flow keeps, and 51,186
 with each service's age in its own block) and about
-21,000 for the top, about 425,000 for the whole block.
+21,000 for the top, about 425,000 for the whole block. The size check of
+sign-off holds each level to twice its corrected size, 102,000 cells for the
+partition and 42,000 for the top, and each die to its outline at the freeze
+(21,842 um2 and 226,366 um2).
 
 The RTL was frozen at commit cca99ee. The first sign-off run of the routed
 partition then called for one change (commit ffba233): synthesis had

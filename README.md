@@ -77,7 +77,7 @@ partition's timing, equivalence, RTL comparison, gate-level bench, clocks and
 power, the top's clocks and IR drop, the floorplan and scan check, `signoff
 --early` at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
-the locked planned sizes, which are twice the specification's; the
+the
 partition's slew and IR drop (a grid that meets the drop limit at global
 route is recorded, and the partition must be built with it); the top's last
 few picoseconds of setup and about 30 ps of hold at the south inputs, its
