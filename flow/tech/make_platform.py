@@ -22,6 +22,16 @@ NET_LATE = 1.05
 CLOCK_FLOOR_LAYER = "M5"
 MACROS = ("fakeregfile_128x64", "fakeram7_128x64")
 
+# Wire RC scale factors, sign-off extraction over the flow's estimate.
+# Factors below 1 were measured too and are held at 1, because the copy
+# never goes below the kit.
+RC_SCALE = {
+    ("layer", "M3"): {"capacitance": 1.13},  # sve_port run4, SS extraction against routed M3 lengths
+    ("layer", "M5"): {"capacitance": 1.10},  # sve_port run4, SS extraction against routed M5 lengths
+    ("layer", "M6"): {"capacitance": 1.16, "resistance": 1.01},  # sve_port run4, SS extraction against routed M6 lengths
+    ("wire", "-signal"): {"capacitance": 1.11},  # sve_port run4, SS extraction against the placement estimate
+}
+
 TRANSITION = re.compile(r"\b((?:default_)?max_transition\s*:\s*)([0-9.eE+-]+)(\s*;)")
 TIME_UNIT = re.compile(r'time_unit\s*:\s*"1(ps|ns)"')
 
@@ -77,6 +87,26 @@ def first_resistance(rules, layer):
     if not match:
         fail(f"no RESOVER table for metal {layer} in the extraction rules")
     return float(match.group(1))
+
+
+def scale_rc(text):
+    """Scale the kit's set_layer_rc and set_wire_rc values by RC_SCALE."""
+    for (kind, name), factors in RC_SCALE.items():
+        if any(factor < 1.0 for factor in factors.values()):
+            fail(f"setRC.tcl: a factor of {name} lowers the kit's RC")
+        command = "set_layer_rc -layer" if kind == "layer" else "set_wire_rc"
+        pattern = re.compile(rf"^({re.escape(command)} {re.escape(name)}\b.*)$", re.M)
+        lines = pattern.findall(text)
+        if len(lines) != 1:
+            fail(f"setRC.tcl: {len(lines)} lines of {command} {name}")
+        line = lines[0]
+        for key, factor in factors.items():
+            value = re.search(rf"-{key} (\S+)", line)
+            if not value:
+                fail(f"setRC.tcl: no -{key} for {name}")
+            line = line.replace(value.group(0), f"-{key} {float(value.group(1)) * factor:.6g}")
+        text = text.replace(lines[0], line)
+    return text
 
 
 def derate_script():
@@ -151,7 +181,13 @@ def main():
     # Estimate clock wires on the trunk layer, and give M8 and M9 a resistance
     rules = (copy / "rcx_patterns.rules").read_text()
     upper = {layer: first_resistance(rules, layer) for layer in (8, 9)}
-    with open(copy / "setRC.tcl", "a") as stream:
+
+    # Scale the wire RC to sign-off's extraction
+    setrc = copy / "setRC.tcl"
+    setrc.write_text(scale_rc(setrc.read_text()))
+    say("setRC.tcl: " + ", ".join(f"{name} " + " ".join(f"{key} x{factor:g}" for key, factor in factors.items())
+                                  for (kind, name), factors in RC_SCALE.items()))
+    with open(setrc, "a") as stream:
         stream.write("\n# Clock wires run on the trunk layers, M5 and above\n")
         stream.write(f"set_wire_rc -clock -layer {CLOCK_FLOOR_LAYER}\n")
         stream.write("\n# Give the top's supply layers the extraction rules' resistance\n")
