@@ -1,5 +1,54 @@
 # After the clock tree
 
+# Put the partition's root buffer back at its clock pin
+# The tree builder moves the driver of its net to the root of its H-tree,
+# which left the port's net crossing half of the block.
+if {[info exists ::sve_root]} {
+  $::sve_root setLocation {*}$::sve_root_location
+  $::sve_root setPlacementStatus PLACED
+  utl::info FLW 974 "post_cts: [$::sve_root getName] back at its clock pin"
+
+  # Take out the buffer that only separates the register tree from the root
+  # The builder gives the registers a tree of their own below one more
+  # buffer, which put them 30 ps behind the gated registers at the same
+  # depth of tree.
+  set root_net [[$::sve_root findITerm Y] getNet]
+  foreach iterm [lmap item [$root_net getITerms] {set item}] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    set loads [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    $load disconnect
+    $load connect $root_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $below
+    utl::info FLW 975 "post_cts: single buffer $name between the root and [[$load getInst] getName] taken out"
+  }
+
+  # Repeat the root's long net from the pin to the tree
+  # At the builder's limit of 144 um the net from the pin was left whole,
+  # 95 um with 77 ps of slew at SS.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(SVE_ROOT_WIRE)
+}
+
+# Keep the bare tree, so that the steps below can be tried again from it
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+if {[info exists ::env(SVE_TREE_ONLY)] && $::env(SVE_TREE_ONLY)} {
+  utl::info FLW 973 "post_cts: stopped after the tree (SVE_TREE_ONLY)"
+  return
+}
+
 # Hang the macros on the register tree and chain the scan flops leaf by leaf
 # Only the partition takes its macros off the tree. The top's tree balances
 # the partitions by the insertion delay of their views.

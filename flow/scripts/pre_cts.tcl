@@ -25,6 +25,11 @@ if {$::env(SVE_DETACH_MACROS)} {
 # Clone the clock gates by location
 source [file join [file dirname [info script]] split_gates.tcl]
 
+# Root the partition's tree at its clock pin
+if {[info exists ::env(SVE_ROOT_BUFFER)] && $::env(SVE_ROOT_BUFFER) ne ""} {
+  source [file join [file dirname [info script]] port_root.tcl]
+}
+
 # The top draws its own trunk and hands the tree builder the nets below it
 if {[info exists ::env(SVE_TRUNK)] && $::env(SVE_TRUNK)} {
   source [file join [file dirname [info script]] top_trunk.tcl]

@@ -8,17 +8,22 @@
 set block [ord::get_db_block]
 set group_size $::env(SVE_GATE_GROUP)
 
-# Split a list of {x y iterm} in two along its longer side until each part fits
-proc split_group {items size} {
-  if {[llength $items] <= $size} {
-    return [list $items]
-  }
+# Split a list of {x y iterm} in two along its longer side until each part
+# fits in count and in span
+# A gate that drives its registers directly must keep its net short as well
+# as light, or its clock slew grows with the wire.
+set group_span [expr {[info exists ::env(SVE_GATE_SPAN)] ? int($::env(SVE_GATE_SPAN) * [$block getDbUnitsPerMicron]) : 0}]
+proc split_group {items size span} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set items [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($span == 0 || [llength $items] < 2 || max($dx, $dy) <= $span)} {
+    return [list $items]
+  }
+  set items [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
   set half [expr {[llength $items] / 2}]
-  return [concat [split_group [lrange $items 0 [expr {$half - 1}]] $size] [split_group [lrange $items $half end] $size]]
+  return [concat [split_group [lrange $items 0 [expr {$half - 1}]] $size $span] [split_group [lrange $items $half end] $size $span]]
 }
 
 # A gate's clones lie wherever their groups do, across the whole block. Left
@@ -44,12 +49,28 @@ proc net_driver_box {net} {
   return ""
 }
 
+# Give every gate and clone a master strong enough for its group
+# Where SVE_GATE_MASTER is set, each gate drives its registers directly, with
+# no buffer below it, so that the gate's clock arrives one gate delay ahead
+# of its registers' rather than a subtree's.
+set gate_master ""
+if {[info exists ::env(SVE_GATE_MASTER)] && $::env(SVE_GATE_MASTER) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(SVE_GATE_MASTER)]
+  if {$gate_master eq "NULL"} {
+    utl::error FLW 927 "split_gates: no master $::env(SVE_GATE_MASTER)"
+  }
+}
+
 set gates 0
 set clones 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match ICG* [$master getName]]} {
     continue
+  }
+  if {$gate_master ne ""} {
+    $inst swapMaster $gate_master
+    set master $gate_master
   }
   set gclk [[$inst findITerm GCLK] getNet]
   if {$gclk eq "NULL"} {
@@ -62,7 +83,7 @@ foreach inst [$block getInsts] {
       lappend items [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
   }
-  set groups [split_group $items $group_size]
+  set groups [split_group $items $group_size $group_span]
   set group_gates {}
   incr gates
   set index 0

@@ -80,9 +80,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SVE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export SVE_CLOCK_PORT = core_clk
-export SVE_GATE_GROUP = 24
 export SVE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
 export SVE_DETACH_MACROS = 1
+
+# One BUFx24 at the clock pin roots the tree (flow/scripts/port_root.tcl),
+# and its net to the tree is repeated every 60 um
+export SVE_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export SVE_ROOT_WIRE = 60
+
+# Each gate or clone drives its registers with no buffer below it, so its
+# clock arrives one gate delay, about 45 ps at SS, ahead of its registers'
+# (it was 230 ps behind a two-level subtree). ICGx8DC drives 30 fF at 48 ps
+# of slew at SS in LVT (58 ps in RVT): a group is held to 16 registers
+# within 30 um.
+export SVE_GATE_MASTER = ICGx8DC_ASAP7_75t_L
+export SVE_GATE_GROUP = 16
+export SVE_GATE_SPAN = 30
 
 # Build the tree without non-default rules
 # With the tree's double-spacing rules, global routing after pin access did
@@ -92,6 +105,13 @@ export SVE_DETACH_MACROS = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export HOLD_SLACK_MARGIN = 10
 export SVE_CTS_REPAIR_HOLD = 1
+
+# Repair slew and capacitance with a margin
+# With the wire RC scaled to sign-off's extraction, the estimate after global
+# routing still read slew about 10% low at the median of sign-off's
+# violators (scripts/rc_compare.py on the fourth routed partition).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
