@@ -422,14 +422,23 @@ macro tree and the registers. Clock gates sit at the leaves: one for each
 service's context group, one for each FIFO entry and for the captured request
 and response registers.
 
-A service's context registers lie wherever their data paths place them,
-across the whole context area, so a single gate for all of them would need a
-tree across the partition. Before the tree is built, each gate is therefore
-cloned once for every group of at most 24 nearby registers, all clones
-sharing the gate's enable. A clone's clock arrives about 180 ps before its
-registers', so each gate and clone takes its enable through a buffer of its
-own at the enable's driver, rather than from one net through all the clones.
-The tree is built without non-default rules,
+Inside a partition a BUFx24 beside the clock pin drives the tree, so the pin
+sees one input over a short wire, and its net to the tree is repeated every
+60 um. A service's context registers lie wherever their data paths place
+them, across the whole context area, so a single gate for all of them would
+need a tree across the partition. Before the tree is built, each gate is
+therefore cloned once for every group of at most 16 registers within 30 um,
+all clones sharing the gate's enable. Each gate and clone is an ICGx8DC in
+LVT and drives its group directly, with no buffer below it, because a
+buffered group put the gate's clock 230 ps ahead of its registers' and left
+the enable path that much short of a period. A gate's clock now arrives one
+gate delay, about 40 ps at SS, ahead of its registers'. ICGx8DC drives 30 fF
+with 48 ps of transition at SS, which sets the group's size and span. Each
+gate and clone takes its enable through a buffer of its own at the enable's
+driver, rather than from one net through all the clones. The tree builder
+gives the free registers a tree of their own below one extra buffer at the
+root. That buffer is taken out, so that free and gated registers are clocked
+together at the same depth. The tree is built without non-default rules,
 because the double-spacing rules kept global routing from converging. Every
 clock net of the partition, leaves included, routes on M5 and M6.
 

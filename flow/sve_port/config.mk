@@ -78,14 +78,14 @@ export SVE_SCAN_CHAINS = 4
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export SVE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
+export SVE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SVE_CLOCK_PORT = core_clk
 export SVE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
 export SVE_DETACH_MACROS = 1
 
 # One BUFx24 at the clock pin roots the tree (flow/scripts/port_root.tcl),
 # and its net to the tree is repeated every 60 um
-export SVE_ROOT_BUFFER = BUFx24_ASAP7_75t_R
+export SVE_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export SVE_ROOT_WIRE = 60
 
 # Each gate or clone drives its registers with no buffer below it, so its
@@ -102,7 +102,14 @@ export SVE_GATE_SPAN = 30
 # not converge (demand up to 800 tracks where 21 were free) and dropped the
 # rules net by net. Without them it routed with no overflow, every clock net
 # on M5 and M6.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+#
+# Clock buffers are LVT
+# The top's south inputs are timed across the whole insertion delay of the
+# top's trunk and the partition's tree, and the derates' spread on it
+# closed their window at about 0.9 ns. LVT buffers take about a fifth off
+# each stage for one point more of aging derate than RVT.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SVE_CTS_REPAIR_HOLD = 1
 
