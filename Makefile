@@ -333,15 +333,27 @@ design-figures:
 	echo "design-figures: report in $(FIGURES_OUT)/design_figures.txt"; \
 	$(call verdict,design-figures)
 
-# Give each level a drop of 1.2%, so that the two add up past 2%
+# Layout figures on other sign-off folders
+design_faults = $(FAULTS)/design_figures
+design_figures_with = $(call python_command,design_figures,--port-odb $(PORT_ODB) --top-odb $(TOP_ODB) \
+	  --port-signoff $(1) --top-signoff $(2) --report $(3)/layout.rpt)
+
+# Give each level a drop of 1.2%, so that the two add up past 2%, then
+# take the percentage out of the top's VSS report
 design-figures-fails:
 	for level in sve_port sve_top; do \
-	  mkdir -p $(FAULTS)/design_figures/$$level/ir; \
-	  touch $(FAULTS)/design_figures/$$level/ir/VDD.voltage.csv; \
-	  echo '{"checks": {"ir": {"items": [{"name": "drop/VDD", "status": "pass", "text": "1.2 % (at most 1.6)"}]}}}' \
-	    > $(FAULTS)/design_figures/$$level/report.json; \
+	  mkdir -p $(design_faults)/$$level/ir; \
+	  for rail in VDD VSS; do \
+	    sed 's/^Percentage drop .*/Percentage drop  : 1.20 %/' $(TOP_SIGNOFF)/ir/$$rail.log \
+	      > $(design_faults)/$$level/ir/$$rail.log; \
+	  done; \
+	  echo '{"figures": {"ir_drop_pct": 1.2}}' > $(design_faults)/$$level/report.json; \
 	done
-	@$(call expect_failure,$(call python_command,design_figures,--port-odb $(PORT_ODB) --top-odb $(TOP_ODB) \
-	  --port-signoff $(FAULTS)/design_figures/sve_port --top-signoff $(FAULTS)/design_figures/sve_top \
-	  --report $(FAULTS)/design_figures/layout.rpt),\
-	  $(FAULTS)/design_figures/check.log,design-figures-fails,IR drop of VDD.*MISS)
+	@$(call expect_failure,$(call design_figures_with,$(design_faults)/sve_port,$(design_faults)/sve_top,$(design_faults)),\
+	  $(design_faults)/check.log,design-figures-fails,IR drop of VDD.*MISS)
+	mkdir -p $(design_faults)/no_figure/sve_top/ir
+	cp $(TOP_SIGNOFF)/report.json $(design_faults)/no_figure/sve_top/report.json
+	cp $(TOP_SIGNOFF)/ir/VDD.log $(design_faults)/no_figure/sve_top/ir/VDD.log
+	grep -v '^Percentage drop' $(TOP_SIGNOFF)/ir/VSS.log > $(design_faults)/no_figure/sve_top/ir/VSS.log
+	@$(call expect_failure,$(call design_figures_with,$(PORT_SIGNOFF),$(design_faults)/no_figure/sve_top,$(design_faults)/no_figure),\
+	  $(design_faults)/no_figure/check.log,design-figures-fails,VSS.log holds no 'Percentage drop' line)

@@ -13,10 +13,11 @@ SLVT_MAX_PCT = 28.0
 START_UTILIZATION_PCT = 53.0
 CHANNEL_MAX_UM = 12.0
 IR_DROP_MAX_PCT = 2.0
+IR_RAILS = ("VDD", "VSS")
+IR_ROUNDING_PCT = 0.005
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
-IR_ITEM = re.compile(r"^drop/(\S+)$")
-IR_TEXT = re.compile(r"^([-+0-9.eE]+) % \(at most [-+0-9.eE]+\)")
+IR_PERCENT = re.compile(r"^Percentage drop\s*:\s*([-+0-9.eE]+)\s*%\s*$", re.MULTILINE)
 
 
 def say(text):
@@ -68,30 +69,32 @@ def cell_figures(block):
 
 
 def ir_drops(folder):
-    """Worst static drop of each rail, in percent of the supply, from signoff's report."""
+    """Worst static drop of each rail, in percent of the supply, from the run's own IR reports."""
+    drops = {}
+    for rail in IR_RAILS:
+        log = Path(folder) / "ir" / f"{rail}.log"
+        if not log.is_file():
+            fail(f"no IR report of {rail} at {log}; run signoff's ir check on the level first")
+        found = IR_PERCENT.findall(log.read_text())
+        if not found:
+            fail(f"{log} holds no 'Percentage drop' line, so the IR drop of {rail} is unknown")
+        if len(found) > 1:
+            fail(f"{log} holds {len(found)} 'Percentage drop' lines where one is expected")
+        drops[rail] = float(found[0])
+        say(f"read {log}: {rail} drops {drops[rail]:g}%")
+
+    # The worst rail must match the figure that signoff recorded for the run
     report = Path(folder) / "report.json"
     if not report.is_file():
         fail(f"no signoff report at {report}; run signoff on the level first")
     try:
-        checks = json.loads(report.read_text())["checks"]
-    except (ValueError, KeyError) as error:
-        fail(f"cannot read {report}: {error}")
-    if "ir" not in checks:
-        fail(f"{report} holds no ir check")
-    drops = {}
-    for item in checks["ir"]["items"]:
-        # Items on the pending list's rows carry no figure
-        if item["name"].startswith("pending/"):
-            continue
-        name = IR_ITEM.match(item["name"])
-        value = IR_TEXT.match(item["text"])
-        if not name or not value:
-            fail(f"{report}: unparsed ir item {item['name']}: {item['text']}")
-        if not (Path(folder) / "ir" / f"{name.group(1)}.voltage.csv").is_file():
-            fail(f"{report} names {name.group(1)}, but ir/{name.group(1)}.voltage.csv is missing")
-        drops[name.group(1)] = float(value.group(1))
-    if not drops:
-        fail(f"{report} gives no drop")
+        recorded = float(json.loads(report.read_text())["figures"]["ir_drop_pct"])
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{report} holds no IR drop figure (figures.ir_drop_pct): {error}")
+    worst = max(drops.values())
+    if abs(worst - recorded) > IR_ROUNDING_PCT + 1e-9:
+        fail(f"the IR reports in {Path(folder) / 'ir'} give {worst:g}% at worst, but {report} records "
+             f"{recorded:g}%, so they come from different runs")
     return drops
 
 
@@ -112,11 +115,9 @@ def figure(text, ok=True):
         misses.append(text)
 
 
-# Read signoff's IR drop of each level
+# Read the IR drop of each level
 port_drops = ir_drops(args.port_signoff)
 top_drops = ir_drops(args.top_signoff)
-if port_drops.keys() != top_drops.keys():
-    fail(f"the levels' rails differ: {sorted(port_drops)} and {sorted(top_drops)}")
 
 # Count cells and utilization at each level
 port = read_block(args.port_odb)
@@ -150,10 +151,10 @@ for left, right in zip(partitions, partitions[1:]):
            width <= CHANNEL_MAX_UM)
 
 # Add the two levels' IR drop per rail
-for rail in sorted(port_drops):
+for rail in IR_RAILS:
     total = port_drops[rail] + top_drops[rail]
-    figure(f"IR drop of {rail}: {port_drops[rail]:.3f}% in {port.getName()} + {top_drops[rail]:.3f}% in "
-           f"{top.getName()} = {total:.3f}% (at most {IR_DROP_MAX_PCT:g}%)", total <= IR_DROP_MAX_PCT)
+    figure(f"IR drop of {rail}: {port_drops[rail]:.2f}% in {port.getName()} + {top_drops[rail]:.2f}% in "
+           f"{top.getName()} = {total:.2f}% (at most {IR_DROP_MAX_PCT:g}%)", total <= IR_DROP_MAX_PCT)
 
 # Write the report
 Path(args.report).parent.mkdir(parents=True, exist_ok=True)

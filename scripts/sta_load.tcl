@@ -47,6 +47,50 @@ foreach path $inputs {
 file mkdir $load(-out)
 set run "$corner $mode"
 
+# Drop the unconditional checks of the scan input
+# The kit gives each setup and hold check on a scan flop's SI under the
+# conditions D * SE and !D * SE, and once more with no condition. Case
+# analysis of scan_en disables only the conditioned checks, so in functional
+# mode SI would still be checked, although the flop ignores it while SE is 0
+# (its next state is then !D). Without the unconditional check, SI is checked
+# wherever SE is not proven 0. A pin with a condition that does not need SE
+# keeps every check.
+proc drop_scan_input_checks {text} {
+  set dropped 0
+  set pins [lsort -unique [regexp -all -inline {\n    pin \(SI\) \{(?:\n {6}[^\n]*)*\n    \}} $text]]
+  foreach pin $pins {
+    set conditioned 0
+    set plain {}
+    foreach check [regexp -all -inline {\n      timing \(\) \{(?:\n {8}[^\n]*)*\n      \}} $pin] {
+      if {![regexp {\n\s*timing_type : (setup|hold)_(rising|falling);} $check]} {
+        continue
+      }
+      if {![regexp {\n\s*when : "([^"]*)";} $check -> condition]} {
+        lappend plain $check
+      } elseif {[string first + $condition] < 0 && [regexp {(^|[^!\w])SE(\W|$)} $condition]} {
+        incr conditioned
+      } else {
+        set conditioned -1
+        break
+      }
+    }
+    if {$conditioned <= 0 || ![llength $plain]} {
+      continue
+    }
+    set mended $pin
+    foreach check $plain {
+      set mended [string map [list $check ""] $mended]
+    }
+    set at 0
+    while {[set at [string first $pin $text $at]] >= 0} {
+      incr dropped [llength $plain]
+      incr at [string length $pin]
+    }
+    set text [string map [list $pin $mended] $text]
+  }
+  return [list $dropped $text]
+}
+
 # Read the cells
 # An ICG held open by scan_en passes no rising edge in OpenSTA, because the
 # condition on its falling arc disables the default arc. Read a copy of each
@@ -60,7 +104,9 @@ foreach path $load(-liberty) {
     set text [read $stream]
     close $stream
     set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$mended} {
+    lassign [drop_scan_input_checks $text] dropped text
+    load_say "$run: [file tail $path]: $mended ICG arcs mended, $dropped unconditional SI checks dropped"
+    if {$mended || $dropped} {
       file mkdir $load(-out)/liberty
       set path $load(-out)/liberty/[file tail $path]
       set stream [open $path w]
