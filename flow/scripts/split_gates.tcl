@@ -36,6 +36,10 @@ if {$branch_master eq "NULL"} {
   utl::error FLW 925 "split_gates: no master $::env(SVE_ENABLE_BUFFER)"
 }
 set branches 0
+set root_master [[ord::get_db] findMaster $::env(SVE_ENABLE_ROOT_BUFFER)]
+if {$root_master eq "NULL"} {
+  utl::error FLW 928 "split_gates: no master $::env(SVE_ENABLE_ROOT_BUFFER)"
+}
 
 proc net_driver_box {net} {
   foreach iterm [$net getITerms] {
@@ -124,6 +128,18 @@ foreach inst [$block getInsts] {
     if {$box eq ""} {
       utl::error FLW 926 "split_gates: the enable of [$inst getName] has no driver"
     }
+
+    # Drive the branches from one strong buffer at the decoder
+    # Hung on the decoder's own one-wide gate, the dozen branch inputs were
+    # buffered for slew as a chain of nine BUFx2 taking one or two branches
+    # each, 360 ps at SS.
+    set root [odb::dbInst_create $block $root_master "[$inst getName]_enroot"]
+    set root_net [odb::dbNet_create $block "[$inst getName]_ena_root"]
+    [$root findITerm A] connect $ena
+    [$root findITerm Y] connect $root_net
+    $root setLocation [$box xMin] [$box yMin]
+    $root setPlacementStatus PLACED
+    set ena $root_net
     foreach gate $group_gates {
       set buffer [odb::dbInst_create $block $branch_master "[$gate getName]_enbuf"]
       set net [odb::dbNet_create $block "[$gate getName]_ena"]

@@ -81,6 +81,7 @@ export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SVE_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export SVE_CLOCK_PORT = core_clk
 export SVE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
+export SVE_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export SVE_DETACH_MACROS = 1
 
 # One BUFx24 at the clock pin roots the tree (flow/scripts/port_root.tcl),
