@@ -81,6 +81,11 @@ if {$::env(SVE_CTS_REPAIR_HOLD)} {
   # between its gated and free branches, which buffers cannot mend
   repair_timing -setup -repair_tns 100 -verbose
 }
+
+# Delay the south inputs that the repair left short of hold
+if {[info exists ::env(SVE_SOUTH_HOLD)] && $::env(SVE_SOUTH_HOLD)} {
+  source [file join [file dirname [info script]] south_hold.tcl]
+}
 detailed_placement
 check_placement -verbose
 global_connect

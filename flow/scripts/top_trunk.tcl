@@ -5,16 +5,16 @@
 # apart. Here the trunk is drawn by hand: an H-tree of equal branches along
 # the north strip from the clock pin to one drop above each partition's clock
 # pin, repeated every SVE_TRUNK_SEGMENT um. Each drop drives its
-# partition's clock pin and the roots of taps: the top's free registers and
-# the clock gates of the north strip above the partition, and at the west end
-# the core registers and gates of the west column. The root stands in the
-# middle channel between the strips, with equal branches up to the north
-# tree and down to a copy of it along the south strip, whose drops feed the
-# south registers beneath each partition. The
-# tree builder then builds only the trees below the taps and the gates
+# partition's clock pin and a feed buffer for each of its taps: the top's
+# free registers and the clock gates of the north strip above the partition,
+# and at the west end the core registers and gates of the west column. The
+# root stands in the middle channel between the strips, with equal branches
+# up to the north tree and down to a copy of it along the south strip, whose
+# drops feed the south registers beneath each partition. The tree builder
+# then builds only the trees below the taps and the gates
 # (clock_tree_synthesis -clk_nets), and flow/scripts/trunk_balance.tcl
-# delays each tap and each partition pin after the tree until all meet one
-# arrival, the partitions' counted with their own insertion delay.
+# delays each tap after the tree until its registers meet the partitions'
+# mean arrival, each partition's counted with its own insertion delay.
 
 # The top's clock nets run on M6 and M7 (MIN_CLK_ROUTING_LAYER), so the
 # tree builder and the balance estimate them with M6's resistance and
@@ -31,7 +31,12 @@ set ::sve_trunk::master [[ord::get_db] findMaster $::env(SVE_TRUNK_BUFFER)]
 if {$::sve_trunk::master eq "NULL"} {
   utl::error FLW 940 "top_trunk: no master $::env(SVE_TRUNK_BUFFER)"
 }
+set ::sve_trunk::drop_master [[ord::get_db] findMaster $::env(SVE_TRUNK_DROP_BUFFER)]
+if {$::sve_trunk::drop_master eq "NULL"} {
+  utl::error FLW 948 "top_trunk: no master $::env(SVE_TRUNK_DROP_BUFFER)"
+}
 set ::sve_trunk::segment [expr {int($::env(SVE_TRUNK_SEGMENT) * $dbu)}]
+set ::sve_trunk::node_segment [expr {int($::env(SVE_TRUNK_NODE_SEGMENT) * $dbu)}]
 set ::sve_trunk::made 0
 set port [$block findBTerm $::env(SVE_CLOCK_PORT)]
 if {$port eq "NULL"} {
@@ -70,11 +75,11 @@ set trunk_y [expr {int(($north_bottom + [$core yMax]) / 2)}]
 set south_y [expr {int(([$core yMin] + $south_top) / 2)}]
 
 # Make a buffer at a place, driven by a net, and return its output net
-proc ::sve_trunk::buffer {name x y input} {
+proc ::sve_trunk::buffer {name x y input {kind master}} {
   variable block
-  variable master
+  variable $kind
   variable made
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block [set $kind] $name]
   set width [[$inst getMaster] getWidth]
   $inst setLocation [expr {$x - $width / 2}] $y
   $inst setPlacementStatus PLACED
@@ -86,17 +91,20 @@ proc ::sve_trunk::buffer {name x y input} {
   return $net
 }
 
-# Run a branch from one point to another, with a repeater each segment,
-# ending in a buffer at the far point; return the far buffer's net
-proc ::sve_trunk::branch {name x0 y0 x1 y1 input} {
+# Run a branch from one point to another, ending in a buffer at the far
+# point, and return that buffer's net. No buffer drives more than one segment
+# of wire, and the first repeater stands within first of the start.
+proc ::sve_trunk::branch {name x0 y0 x1 y1 input first {last master}} {
   variable segment
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil($length / double($segment))))}]
+  set length [expr {max(1, abs($x1 - $x0) + abs($y1 - $y0))}]
+  set steps [expr {1 + max(0, int(ceil(($length - $first) / double($segment))))}]
+  set scale [expr {$length / ($first + ($steps - 1) * double($segment))}]
   set net $input
   for {set step 1} {$step <= $steps} {incr step} {
-    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
-    set net [buffer [expr {$step == $steps ? $name : "${name}_rep$step"}] $x $y $net]
+    set along [expr {$step == $steps ? $length : ($first + ($step - 1) * $segment) * $scale}]
+    set x [expr {$x0 + int(($x1 - $x0) * $along / $length)}]
+    set y [expr {$y0 + int(($y1 - $y0) * $along / $length)}]
+    set net [buffer [expr {$step == $steps ? $name : "${name}_rep$step"}] $x $y $net [expr {$step == $steps ? $last : "master"}]]
   }
   return $net
 }
@@ -110,7 +118,7 @@ proc ::sve_trunk::tree {name xs x y input} {
   set drops {}
   foreach part [list [lrange $xs 0 [expr {$half - 1}]] [lrange $xs $half end]] side {w e} {
     set cx [expr {([lindex $part 0] + [lindex $part end]) / 2}]
-    set net [branch "${name}$side" $x $y $cx $y $input]
+    set net [branch "${name}$side" $x $y $cx $y $input $::sve_trunk::node_segment [expr {[llength $part] == 1 ? "drop_master" : "master"}]]
     lappend drops {*}[tree "${name}$side" $part $cx $y $net]
   }
   return $drops
@@ -138,14 +146,21 @@ foreach p $partitions {
 set middle [expr {$count / 2}]
 set channel_x [expr {([[[lindex $partitions [expr {$middle - 1}] 2] getBBox] xMax] + [[[lindex $partitions $middle 2] getBBox] xMin]) / 2}]
 set middle_y [expr {($trunk_y + $south_y) / 2}]
-set port_net [::sve_trunk::buffer clktrunk_port $channel_x $trunk_y $clock_net]
-set root_net [::sve_trunk::branch clktrunk_root $channel_x $trunk_y $channel_x $middle_y $port_net]
-set up_net [::sve_trunk::branch clktrunk_up $channel_x $middle_y $channel_x $trunk_y $root_net]
-set down_net [::sve_trunk::branch clktrunk_down $channel_x $middle_y $channel_x $south_y $root_net]
+
+# Put the port buffer one segment above the root, down the channel
+# The root branch is then one stage, and the clock pin's own wire to the
+# buffer grows to about 40 um.
+set port_y [expr {min($trunk_y, $middle_y + $::sve_trunk::segment)}]
+set port_net [::sve_trunk::buffer clktrunk_port $channel_x $port_y $clock_net]
+set root_net [::sve_trunk::branch clktrunk_root $channel_x $port_y $channel_x $middle_y $port_net $::sve_trunk::segment]
+set up_net [::sve_trunk::branch clktrunk_up $channel_x $middle_y $channel_x $trunk_y $root_net $::sve_trunk::node_segment]
+set down_net [::sve_trunk::branch clktrunk_down $channel_x $middle_y $channel_x $south_y $root_net $::sve_trunk::node_segment]
 
 # The last buffer of each north branch is the drop above its partition's
-# pin, and drives the pin directly: a partition is the latest item to
-# balance, since its own tree comes after the pin
+# pin, and drives the pin directly, since the partition's own tree comes
+# after the pin. The drops are a stronger master, because the pin carries the
+# partition's root net (27.6 fF in its view), and the south tree's drops
+# match them.
 set branch_nets [::sve_trunk::tree clktrunk_n $xs $channel_x $trunk_y $up_net]
 set drops {}
 foreach drop $branch_nets p $partitions {
@@ -157,7 +172,7 @@ set south_drops {}
 foreach drop $south_nets x $xs {
   lappend south_drops [list $x $drop]
 }
-utl::info FLW 947 "top_trunk: root in the middle channel at x [expr {$channel_x / double($dbu)}] um, y [expr {$middle_y / double($dbu)}] um; trees at y [expr {$trunk_y / double($dbu)}] and [expr {$south_y / double($dbu)}] um"
+utl::info FLW 947 "top_trunk: root in the middle channel at x [expr {$channel_x / double($dbu)}] um, y [expr {$middle_y / double($dbu)}] um; port buffer at y [expr {$port_y / double($dbu)}] um; trees at y [expr {$trunk_y / double($dbu)}] and [expr {$south_y / double($dbu)}] um"
 
 # Give each register or gate to the drop of its column
 set bounds {}
@@ -202,10 +217,16 @@ foreach key [lsort -dictionary [array names taps]] {
   set cy [expr {int($sy / [llength $loads])}]
   if {$where eq "south"} {
     lassign [lindex $south_drops $column] drop_x feed
+    set drop_y $south_y
   } else {
     lassign [lindex $drops $column] drop_x feed
+    set drop_y $trunk_y
   }
-  set net [::sve_trunk::buffer "clktap_${where}${column}_$kind" $cx $cy $feed]
+  # Feed the tap through a buffer at its drop
+  # The drop then drives its partition's pin and a few buffers beside it,
+  # so no tap's wire adds to the pin's transition.
+  set feed [::sve_trunk::buffer "clktap_${where}${column}_${kind}_feed" $drop_x $drop_y $feed]
+  set net [::sve_trunk::branch "clktap_${where}${column}_$kind" $drop_x $drop_y $cx $cy $feed $::sve_trunk::segment]
   foreach iterm $loads {
     $iterm connect $net
   }

@@ -4,9 +4,9 @@
 # the tree below it, while a partition's registers are clocked through its
 # pin and the partition's own tree, whose insertion delay its timing view
 # gives (min_clock_tree_path and max_clock_tree_path of the clock pin). Every
-# tap and every partition pin is delayed by a chain of buffers, made on the
-# net above it, until the mean clock arrival of its registers meets the
-# latest of them all before any delay. Arrivals are read at the slow corner
+# tap, and any partition pin that comes early, is delayed by a chain of
+# buffers, made on the net above it, until the mean clock arrival of its
+# registers meets the partitions' mean. Arrivals are read at the slow corner
 # with the propagated clocks and placement parasitics.
 
 namespace eval ::sve_trunk {}
@@ -34,6 +34,14 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
 }
 set insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 utl::info FLW 953 "trunk_balance: partition insertion [format %.1f $insertion] ps (min [lindex $values 0], max [lindex $values 1])"
+
+# Take the insertion from SVE_TRUNK_INSERTION_PS when it is given
+# This serves trials of the top against a partition tree whose views are not
+# yet written. A built top must balance against its partition's own views.
+if {[info exists ::env(SVE_TRUNK_INSERTION_PS)] && $::env(SVE_TRUNK_INSERTION_PS) ne ""} {
+  set insertion [expr {double($::env(SVE_TRUNK_INSERTION_PS))}]
+  utl::warn FLW 949 "trunk_balance: partition insertion [format %.1f $insertion] ps from SVE_TRUNK_INSERTION_PS, not from the view"
+}
 
 # The register clock pins that a net reaches through buffers, inverters and gates
 proc ::sve_trunk::registers {net} {
@@ -128,19 +136,22 @@ proc ::sve_trunk::delay {pin stages master} {
   $pin connect $net
 }
 
-# The target is the latest item before any delay. Each round adds the stages
-# that fit below it at the item's own measured delay a stage (at first the
-# configured estimate, which is kept above the real one so that no item
-# passes the target), so the items end within one stage below it.
+# The target is the partitions' mean, pin arrival plus insertion. Each round
+# adds the stages that fit below it at the item's own measured delay a stage
+# (at first the configured estimate, which is kept above the real one so that
+# no item passes the target), so the items end within one stage below it.
+# Nothing is added above the mean: a partition later than the others is
+# evened out inside the partition, not by delaying every other item.
 set estimate $::env(SVE_TRUNK_STAGE_PS)
 set tolerance $::env(SVE_TRUNK_TOLERANCE_PS)
 estimate_parasitics -placement
 set arrivals [lmap item $items {::sve_trunk::item_arrival $item $insertion}]
-set target [tcl::mathfunc::max {*}$arrivals]
+set pin_items [lmap item $items arrival $arrivals {expr {[lindex $item 0] eq "partition" ? $arrival : [continue]}}]
+set target [expr {[tcl::mathop::+ {*}$pin_items] / [llength $pin_items]}]
 set stage_delays [lmap item $items {set estimate}]
 for {set round 1} {$round <= 5} {incr round} {
   set spread [expr {$target - [tcl::mathfunc::min {*}$arrivals]}]
-  utl::info FLW 955 "trunk_balance: round $round, target [format %.1f $target] ps, spread [format %.1f $spread] ps over [llength $items] taps and partitions"
+  utl::info FLW 955 "trunk_balance: round $round, target [format %.1f $target] ps (partitions [format %.1f [tcl::mathfunc::min {*}$pin_items]] to [format %.1f [tcl::mathfunc::max {*}$pin_items]] ps), spread [format %.1f $spread] ps over [llength $items] taps and partitions"
   set added {}
   foreach item $items arrival $arrivals stage $stage_delays {
     set stages 0
@@ -162,6 +173,16 @@ for {set round 1} {$round <= 5} {incr round} {
   set stage_delays [lmap stage $stage_delays stages $added old $before new $arrivals {
     expr {$stages > 0 && $new > $old ? ($new - $old) / $stages : $stage}
   }]
+
+  # Count a stage of an item that has none yet at the measured mean
+  # At the estimate, an item that starts within one estimated stage of the
+  # target never gets a stage: three gate taps of the LVT trunk stayed 33 to
+  # 46 ps early.
+  set measured [lmap stage $stage_delays {expr {$stage < $estimate ? $stage : [continue]}}]
+  if {[llength $measured]} {
+    set mean [expr {[tcl::mathop::+ {*}$measured] / [llength $measured]}]
+    set stage_delays [lmap stage $stage_delays {expr {$stage < $estimate ? $stage : $mean}}]
+  }
 }
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 foreach item $items arrival $arrivals {
