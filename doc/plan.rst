@@ -415,8 +415,10 @@ delayed by short buffer chains until their registers meet the partition's
 own insertion delay, which its timing view gives, so that the top's
 registers and the partitions' registers are clocked together. Inside a
 partition the trunk runs on M5 and M6 from the pin at the middle of the
-north edge. RVT is the Vt class of every flop and
-clock buffer, because it ages least. The macros' clock pins hang on the
+north edge. Every flop is RVT, because it ages least. Clock buffers and
+clock gates are LVT, because the insertion delay sets the south inputs'
+window (Clock insertion budget below), and LVT takes about a fifth off each
+stage for one point more of aging derate. The macros' clock pins hang on the
 register tree, so that the stage-B budget carries no skew between a separate
 macro tree and the registers. Clock gates sit at the leaves: one for each
 service's context group, one for each FIFO entry and for the captured request
@@ -444,6 +446,62 @@ clock net of the partition, leaves included, routes on M5 and M6.
 
 ``ring_clk`` enters on the west edge and clocks only the ring station and the
 ring side of the crossing in the west column.
+
+A clock trunk is every clock net above the last buffer level, that is, a
+clock net that drives no register or macro clock pin directly. The nets into
+clock gates are trunks. A trunk's wires run on M5 and M6 in a partition and
+on M6 and M7 at the top, with one exception, its pin connections. A pin
+connection is the via stack and access wire at one of the net's pins, and it
+may lie on any layer if the wire stays within 2.0 um of that pin's shape.
+The router climbs from a pin to the trunk layers within one or two routing
+tiles of 0.57 um, and 2.0 um leaves room for the access point that it picks
+beside the pin. Every other wire of a trunk on another layer is a miss, a
+detour included. ``make clock-trunks`` writes the report of the routed
+levels and fails on a miss.
+
+Clock insertion budget
+----------------------
+
+The south inputs are timed from the mean clock arrival X of the top's
+registers to a south register, and the derates (late 1.09 to 1.12 and early
+0.95 on cells at SS, 1.05 and 0.95 on wires) apply to the whole insertion on
+both sides, because launch and capture share no clock path in that budget.
+The spread between launch and capture therefore grows with X. At SS, with
+the late arrival of the reference register M and the early arrival of the
+south register L, and the data path D from the pin to the register:
+
+* setup needs D at most 1,111 - 722 - 35 - t_su - (M_late - L_early), about
+  354 - 25 - 0.17 X ps
+* hold needs D at least 10 + t_h + (L_late - M_early), about 14 + 0.19 X ps
+  early, and a buffered path is 1.15 times slower late than early at SS and
+  2.1 times slower at SS than at FF, where hold is read unaged.
+
+Both hold at once while X is under about 810 ps at SS. The tree stage of the
+top with its own trunk and the partition's rebuilt tree gave these shares and
+X = 708.5 ps, with the window open by 39 ps (run record "Top clock trunk in
+LVT"). The budget is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - At SS
+     - At FF
+   * - Partition, clock pin to its registers (its view's insertion)
+     - at most 330 ps
+     - at most 200 ps
+   * - Top trunk, clock port to a partition's clock pin
+     - at most 490 ps
+     - at most 300 ps
+   * - Mean arrival X of the top's registers
+     - at most 750 ps (the window closes at about 810)
+     - about 420 ps
+
+The top balances its taps to the partitions' mean insertion, so X follows
+the sum of the two parts (X was 0.90 of it). What the window leaves after
+the tree is closed by a hold ECO on the south inputs
+(``flow/scripts/south_hold.tcl``), which adds BUFx2 stages at a register's D
+pin by the hold miss at FF and the setup room at SS.
 
 Budgets
 -------
