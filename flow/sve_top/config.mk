@@ -75,33 +75,62 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 export SVE_GATE_GROUP = 24
 export SVE_ENABLE_BUFFER = BUFx4f_ASAP7_75t_R
+export SVE_ENABLE_ROOT_BUFFER = BUFx12f_ASAP7_75t_R
 export SVE_DETACH_MACROS = 0
 # An own trunk along the north strip (flow/scripts/top_trunk.tcl): an H-tree
-# of BUFx16f repeated every 130 um to a drop above each partition's clock
-# pin, a copy along the south strip fed down the middle channel, taps below
-# the drops for the top's registers and gates, and the tree builder below
-# the taps alone. Few stages keep the insertion, and with it the derates'
-# spread between launch and capture, small: with 65 um segments the
-# registers' insertion was 1.0 ns at SS, and a south input's hold and setup
-# windows did not overlap. Each tap and partition pin is then delayed
-# to one arrival, the partition's from its view's insertion delay at the
-# slow corner (flow/scripts/trunk_balance.tcl).
+# of BUFx16f to a drop above each partition's clock pin, a copy along the
+# south strip fed down the middle channel, taps below the drops for the top's
+# registers and gates, and the tree builder below the taps alone. Few stages
+# keep the insertion, and with it the derates' spread between launch and
+# capture, small. Each tap is then delayed to the partitions' mean arrival,
+# a partition's from its view's insertion delay at the slow corner
+# (flow/scripts/trunk_balance.tcl).
 export SVE_CLOCK_PORT = core_clk
 export SVE_OTHER_CLOCK_PORTS = ring_clk
 export SVE_TRUNK = 1
 export SVE_CLOCK_WIRE_LAYER = M6
-export SVE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
-export SVE_TRUNK_SEGMENT = 130
+# The trunk's buffers are LVT, like the partition's clock buffers: a stage
+# is about a fifth faster than in RVT for one point more of aging derate.
+export SVE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# A segment of L um on M6 (r = 0.0120 kohm/um, c = 0.204 fF/um) adds about
+# ln(9) r c L^2 / 2 = 0.0027 L^2 ps to its driver's transition at the far
+# end. The transition of BUFx16f LVT at SS is about 7.7 ps plus 0.21 ps for
+# each um of wire that it drives, fitted on trunks of 70, 90 and 110 um
+# segments built on the placed top. The far end is held to 45 ps, three
+# quarters of the 60 ps clock limit, to leave room for the routed wire. Then
+# 7.7 + 0.21 L + 0.0027 L^2 = 45 gives 85 um. A node's buffer drives the
+# first segment of both its branches, so there
+# 7.7 + 0.42 L + 0.0027 L^2 = 45 gives 63 um.
+export SVE_TRUNK_SEGMENT = 85
+export SVE_TRUNK_NODE_SEGMENT = 63
+export SVE_TRUNK_DROP_BUFFER = BUFx24_ASAP7_75t_L
 export SVE_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export SVE_TRUNK_STAGE_PS = 60
 export SVE_TRUNK_TOLERANCE_PS = 10
 export SVE_TRUNK_VIEW = $(PORT_VIEWS)/sve_port_WC.lib
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list BUFx24_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 # Setup and hold are repaired after the balanced tree. The repair after
 # global routing is skipped: at the top it took most of an hour, and the
 # repair after detailed routing works on extracted wires.
 export SVE_CTS_REPAIR_HOLD = 1
+# South inputs that the repair leaves short of hold get chains of BUFx2 at
+# their registers, within their setup slack at SS, and those short of setup
+# lose hold buffers or have them swapped to LVT, within their hold slack
+# (flow/scripts/south_hold.tcl). A first stage is counted at 14 ps of hold at
+# FF, 28 ps of hold at SS and 32 ps of setup at SS, and a swap at 3, 6 and
+# 7 ps, each above what it gives. The setup margin is the larger, because
+# the flow reads 5 to 10 ps more setup slack on these paths at SS than
+# sign-off: its clock ports are undriven, and its reference register for
+# the input delay is picked over both corners at once.
+export SVE_SOUTH_HOLD = 1
+export SVE_SOUTH_HOLD_BUFFER = BUFx2_ASAP7_75t_R
+export SVE_SOUTH_HOLD_FAST_BUFFER = BUFx2_ASAP7_75t_L
+export SVE_SOUTH_HOLD_MARGIN = 10
+export SVE_SOUTH_HOLD_SETUP_MARGIN = 15
+export SVE_SOUTH_HOLD_STAGE_PS = 14 28 32
+export SVE_SOUTH_HOLD_SWAP_PS = 3 6 7
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after detailed routing
