@@ -115,6 +115,11 @@ export HOLD_SLACK_MARGIN = 10
 # global routing is skipped: at the top it took most of an hour, and the
 # repair after detailed routing works on extracted wires.
 export SVE_CTS_REPAIR_HOLD = 1
+# Slew and capacitance are repaired with a margin, since the flow's wire
+# estimate read about 10% low against sign-off's extraction at the
+# partition's slew violators, with its RC already scaled
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 # South inputs that the repair leaves short of hold get chains of BUFx2 at
 # their registers, within their setup slack at SS, and those short of setup
 # lose hold buffers or have them swapped to LVT, within their hold slack
