@@ -55,9 +55,14 @@ TOP_PORTS = 8
 TOP_CHANNEL = 8.0
 TOP_SOUTH_STRIP = 8.0
 TOP_NORTH_STRIP = 20.0
-TOP_WEST_COLUMN = 30.0
+# The west column holds its fence (flow/scripts/top_fence.tcl), about 5 um
+# wide, behind a 2 um strip for the ring pins' buffers and in front of 3 um
+# for the buffers that the repair and the tree put on its nets.
+TOP_WEST_COLUMN = 10.0
 TOP_EAST_STRIP = 4.0
 TOP_MARGIN = 2.16
+# The outline is locked, so the width that the row leaves goes to the east strip
+TOP_DIE_WIDTH = 1005.264
 
 
 def say(text):
@@ -294,13 +299,18 @@ def top_floorplan(design, out):
     row_x = snap(core[0] + TOP_WEST_COLUMN, 0.432, "up")
     row_y = snap(core[1] + TOP_SOUTH_STRIP, 2 * ROW_HEIGHT, "up")
     pitch_x = snap(width + TOP_CHANNEL, 0.432, "up")
-    die_width = snap(row_x + TOP_PORTS * pitch_x - TOP_CHANNEL + TOP_EAST_STRIP + TOP_MARGIN, 0.432, "up")
+    row_end = row_x + TOP_PORTS * pitch_x - TOP_CHANNEL
+    die_width = TOP_DIE_WIDTH
+    east_strip = die_width - TOP_MARGIN - row_end
+    if east_strip < TOP_EAST_STRIP:
+        fail(f"the row ends {TOP_EAST_STRIP - east_strip:.3f} um too far east for the locked die width of {die_width:.3f} um")
     die_height = snap(row_y + height + TOP_NORTH_STRIP + TOP_MARGIN, 2 * ROW_HEIGHT, "up")
     core = (TOP_MARGIN, TOP_MARGIN, die_width - TOP_MARGIN, die_height - TOP_MARGIN)
     placements = [(inst.getName(), f"port {number}", round(row_x + number * pitch_x, 3), row_y, "R0")
                   for number, inst in partitions]
     free = (core[2] - core[0]) * (core[3] - core[1]) - TOP_PORTS * width * height
     say(f"die {die_width:.3f} x {die_height:.3f} um; partitions {width:.3f} x {height:.3f} um at a pitch of {pitch_x:.3f} um")
+    say(f"west column {row_x - core[0]:.3f} um, east strip {east_strip:.3f} um")
     say(f"top cells {cells:.1f} um2 in {free:.1f} um2 outside the partitions ({cells / free:.1%})")
 
     # Descriptor pins beneath their partitions

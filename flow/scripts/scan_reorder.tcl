@@ -2,7 +2,6 @@
 
 set block [ord::get_db_block]
 set ::sve_link_buffers {}
-set ::sve_removed {}
 
 # Return the scan flops that a net feeds, one after another
 # Buffers that placement repair put on the links are collected apart, since
@@ -183,27 +182,52 @@ foreach chain $chains {
   utl::info FLW 932 "scan_reorder: chain $number holds [llength $order] flops in [dict size $groups] clock groups"
 }
 
-# Remove the link buffers that drive nothing now
+# Find the link buffers that drive nothing now
 # A buffer that also serves functional loads stays.
-set removed 0
+set links [lsort -unique $::sve_link_buffers]
+set dead [dict create]
 set changed 1
 while {$changed} {
   set changed 0
-  foreach inst [lsort -unique $::sve_link_buffers] {
-    if {[lsearch -exact $::sve_removed $inst] >= 0} {
+  foreach inst $links {
+    if {[dict exists $dead $inst]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
-      continue
-    }
-    lappend ::sve_removed $inst
-    odb::dbInst_destroy $inst
+    set loads 0
     if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $dead [$iterm getInst]]} {
+          incr loads
+        }
+      }
     }
-    incr removed
-    set changed 1
+    if {$loads == 0} {
+      dict set dead $inst 1
+      set changed 1
+    }
   }
 }
-utl::info FLW 934 "scan_reorder: $removed link buffers removed, [expr {[llength [lsort -unique $::sve_link_buffers]] - $removed}] kept for their other loads"
+
+# Let the resizer remove them
+# The resizer keeps its own list of drivers from earlier in the stage.
+# Buffers destroyed in the database alone stayed on that list, and
+# repair_design then crashed on their freed pins (signal 11 at the top). The
+# wires are estimated again first, because the resizer stops on parasitics
+# that the new links have left out of date (EST-0104).
+estimate_parasitics -placement
+set ::sve_removed [lmap inst [dict keys $dead] {$inst getName}]
+if {[llength $::sve_removed]} {
+  # An empty or unmatched argument would strip every buffer, clock tree too
+  set found [lmap name $::sve_removed {sta::find_instance $name}]
+  if {[lsearch -exact $found ""] >= 0 || [lsearch -exact $found NULL] >= 0} {
+    utl::error FLW 936 "scan_reorder: a link buffer to remove is not in the timer's netlist"
+  }
+  remove_buffers {*}$found
+}
+set left [llength [lmap name $::sve_removed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+if {$left} {
+  utl::error FLW 935 "scan_reorder: $left of [llength $::sve_removed] link buffers not removed"
+}
+utl::info FLW 934 "scan_reorder: [llength $::sve_removed] link buffers removed, [expr {[llength $links] - [llength $::sve_removed]}] kept for their other loads"

@@ -63,8 +63,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 # of its column to scan_out[p]; chain 8 holds the ring-domain flops.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/top_fence.tcl
-export SVE_WEST_COLUMN = 28.0
-export SVE_WEST_STRIP = 5.0
+# The west column's fence is sized for its cells at the partition's
+# utilization, with a quarter more for resizing. Cells that repair and the
+# tree add stay outside it, in the strip and in front of partition 0.
+export SVE_WEST_UTILIZATION = 0.53
+export SVE_WEST_ROOM = 1.25
+export SVE_WEST_STRIP = 2.0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl
 export SVE_SCAN_CHAINS = 9
