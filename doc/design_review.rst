@@ -221,3 +221,100 @@ Findings from layout
      - The ends of chain p moved to the north edge above partition p, and
        those of chain 8 to the west edge beside the ring ports.
      - The top's placement and sign-off timing runs, both modes
+   * - L2
+     - Serious. The top's registers sat about 0.9 ns behind ``core_clk``
+       (partition 397 to 567 ps after its pin, the trunk about 490 ps before
+       it), where the south budget was planned on about 0.45 ns. The
+       derates' spread on that unshared path closed the south inputs'
+       window: setup -2.8 ps, hold -29.4 ps (SS) and -25.6 ps (FF) at the
+       top, and flat hold -46.1 ps at FF into the partitions' descriptor
+       registers.
+     - Insertion cut at its sources (L3 to L5) and LVT clock buffers at
+       both levels, under a budget in the plan (Clock insertion budget) that
+       the layout checks report per level. A scripted hold ECO closes what
+       the window leaves on the south inputs.
+     - Tree trial "Top clock trunk in LVT" (window open by 38.8 ps at a mean
+       arrival of 708.5 ps); ``make timing-figures``; the top's next
+       sign-off run
+   * - L3
+     - Serious. The partition's port net carried 27.5 fF and the root
+       buffer's input read 164.6 ps of slew at SS, against the 60 ps
+       clock-path limit.
+     - One BUFx24 at the clock pin drives the tree, its net repeated every
+       60 um.
+     - Partition rebuild, ``make clock-slew``
+   * - L4
+     - Serious. ``delaybuf_0_core_clk`` and ``clkbuf_regs_0_core_clk`` put
+       about 120 ps ahead of every free register, to balance the gated
+       registers, which hung two buffer levels below their gates.
+     - Gates and clones (ICGx8DC, LVT, at most 16 registers within 30 um)
+       drive their registers directly, and the builder's extra buffer on the
+       free registers' branch is taken out. Tree trial: 308 and 302 ps for
+       gated and free registers by the estimate at SS, against about 416.
+     - Partition rebuild, tree stage
+   * - L5
+     - Moderate. The top trunk's 130 um BUFx16f segments ended at 104 to
+       107 ps of clock slew, and the taps were padded to the latest
+       partition.
+     - Segments of 85 um (63 um at nodes) in LVT, derived from the
+       buffer's transition at SS, and taps balanced to the partitions' mean.
+     - Tree trial "Top clock trunk in LVT" (worst trunk pin 52.2 ps)
+   * - L6
+     - Serious. Clone enables carried the partition's critical path
+       (+6.7 ps after 96 flavour swaps): a clone's clock arrived 230 ps
+       before the launching register's, and the enable ran through four
+       BUFx2 repeaters.
+     - Gates at the registers' depth (L4), and one BUFx12f at the decoder
+       driving each gate's branch buffers, where the resizer had chained
+       nine BUFx2 (360 ps).
+     - Partition rebuild, tree stage: worst enable slack -15.5 to +67.5 ps,
+       median 146.6 to 238.1 ps
+   * - L7
+     - Serious. Data slew at SS: 1,071 partition pins and 349 top pins over
+       90 ps, with no repair after routing that could add a buffer.
+     - The flow's wire capacitance scaled to sign-off's extraction (M3, M5,
+       M6 and the placement estimate, 10 to 16% low), and repair to a 20%
+       margin. A buffer-inserting ECO after routing was tried and did not
+       finish (incremental global routing, pin access).
+     - Run record "Wire RC of the flow against sign-off's extraction";
+       partition rebuild and its sign-off run
+   * - L8
+     - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
+       (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.
+     - Trees built to 60 ps at SS (L3 to L5).
+     - ``make clock-slew`` at both levels
+   * - L9
+     - Serious. Partition IR drop 0.86% and 0.82% against 0.4%.
+     - The macro grid of the grid trial, with its own M5 straps over the
+       macros' M4 bars.
+     - Partition rebuild and its sign-off run
+   * - L10
+     - Moderate. Clock trunks left their layers: 290 of 1,445 in the
+       partition, 109 of 1,358 at the top.
+     - The pin connection that a trunk may make on other layers is stated
+       in the plan (Clocking). The partition's gate subtrees, where most
+       misses were, are gone (L4).
+     - ``make clock-trunks``
+   * - L11
+     - Moderate. Flat setup missed by 67.0 ps at SS in functional mode on a
+       scan input, ``gen_port[6].u_port/cfg_wdata_q[41]/SI``, with
+       ``scan_en`` held at 0.
+     - The kit's scan flop has an unconditional SI check beside the two
+       that need SE. The flat timing drops the unconditional one where both
+       others need SE, so shift mode keeps timing SI.
+     - ``make flat-timing``, shift and functional modes
+   * - L12
+     - Minor. The top's west column was nearly empty after placement.
+     - An exclusive fence sized from the column's registers and logic,
+       with its edges on the site grid, kept through detailed placement, and
+       the column narrowed from 30 to 10 um. The tree stage first crashed in
+       the resizer on scan-link buffers destroyed behind its back; they are
+       now removed through the resizer.
+     - Top tree trial on the fenced placement: 2,137 of 2,137 fenced cells
+       inside, the south inputs within 1 ps of the trial without the fence
+   * - L13
+     - Moderate. The layout-figures script skipped a sign-off item that had
+       no figure.
+     - Each rail's IR drop is read from the run's own IR reports, and a run
+       without them fails the check.
+     - ``make design-figures-fails``
