@@ -311,14 +311,22 @@ timing-figures:
 	$(timing_sessions); \
 	$(call verdict,timing-figures)
 
-# Take the aging out of the SLVT derate
+# Take the aging out of the SLVT derate, then cut the third partition's
+# clock pin off the top's trunk
 timing-figures-fails:
-	mkdir -p $(FAULTS)/timing_figures
+	mkdir -p $(FAULTS)/timing_figures/flat
 	sed 's/SL 1\.12/SL 1.05/' constraints/sve_port.sdc > $(FAULTS)/timing_figures/sve_port.sdc
 	@$(call expect_failure,$(call sta_command,timing_figures,-corner SS -mode func -design sve_port \
 	  -netlists {$(PORT_NETLIST)} -spef $(PORT_PARASITICS)/SS.spef -sdc $(FAULTS)/timing_figures/sve_port.sdc \
 	  -liberty {$(call kit_liberty,SS)} -out $(FAULTS)/timing_figures),\
 	  $(FAULTS)/timing_figures/check.log,timing-figures-fails,derates looser than the specification's)
+	sed '/gen_port\[2\]\.u_port /,/);/ s/\.core_clk(/.core_clock(/' $(TOP_NETLIST) > $(FAULTS)/timing_figures/flat/sve_top.v
+	[ $$(grep -c '\.core_clock(' $(FAULTS)/timing_figures/flat/sve_top.v) -eq 1 ]
+	@$(call expect_failure,$(call sta_command,timing_figures,-corner SS -mode func -design sve_top \
+	  -netlists {$(FAULTS)/timing_figures/flat/sve_top.v $(PORT_NETLIST)} -spef $(TOP_PARASITICS)/SS.spef \
+	  -block sve_port -block_spef $(PORT_PARASITICS)/SS.spef -sdc constraints/sve_top.sdc \
+	  -liberty {$(call kit_liberty,SS)} -out $(FAULTS)/timing_figures/flat),\
+	  $(FAULTS)/timing_figures/flat/check.log,timing-figures-fails,gen_port\[2\]\.u_port has no connected clock pin core_clk)
 
 # Cells, utilization, channels and IR drop, with the timing figures
 design-figures:

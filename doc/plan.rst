@@ -487,7 +487,7 @@ LVT"). The budget is therefore:
    * - Part
      - At SS
      - At FF
-   * - Partition, clock pin to its registers (its view's insertion)
+   * - Partition, clock pin to its registers (mean)
      - at most 330 ps
      - at most 200 ps
    * - Top trunk, clock port to a partition's clock pin
@@ -497,7 +497,11 @@ LVT"). The budget is therefore:
      - at most 750 ps (the window closes at about 810)
      - about 420 ps
 
-The top balances its taps to the partitions' mean insertion, so X follows
+Each figure is the late arrival of the clock's rising edge with the derates
+applied, as the timer reads it. ``make timing-figures`` reports the three
+parts at each corner, the partition's both alone and inside the flat design,
+and fails where one is over. The top balances its taps to the partitions'
+mean insertion, so X follows
 the sum of the two parts (X was 0.90 of it). What the window leaves after
 the tree is closed by a hold ECO on the south inputs
 (``flow/scripts/south_hold.tcl``), which adds BUFx2 stages at a register's D

@@ -62,6 +62,146 @@ foreach key [lsort [array names latency]] {
     $clock $edge $earliest $latest $spread($key) $earliest_pin $latest_pin]
 }
 
+# Insertion budgets in ps (plan, Clock insertion budget)
+# The plan holds the mean arrival X of the top's registers at SS only.
+set insertion_budgets {
+  SS {partition 330 trunk 490 top 750}
+  FF {partition 200 trunk 300}
+}
+
+# Read the late arrival of core_clk's rising edge at a pin
+proc late_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) >= 1e6} {
+    load_fail "$::run: no arrival of core_clk can be read at [get_full_name $pin] ($value)"
+  }
+  return $value
+}
+
+# Report one insertion figure against its budget
+proc insertion_figure {part label value extra} {
+  set budget [dict get $::insertion_budgets $::corner $part]
+  set over [expr {$value > $budget}]
+  figure [format "insertion %s: %.1f ps%s (budget %d ps)%s" $label $value $extra $budget [expr {$over ? ", OVER" : ""}]]
+  incr ::insertion_misses $over
+}
+
+# Average the arrivals at a list of pins
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set insertion_misses 0
+if {[dict exists $insertion_budgets $corner]} {
+
+  # Collect the clock pins of core_clk's flops and macros
+  set sinks [all_registers -edge_triggered -clock_pins]
+  foreach instance [sta::network_leaf_instances] {
+    if {[get_property [$instance liberty_cell] is_memory]} {
+      lappend sinks {*}[get_pins -of_objects $instance -filter "is_clock == 1"]
+    }
+  }
+  set core_sinks {}
+  foreach pin $sinks {
+    foreach clock [get_property $pin clocks] {
+      if {[get_name $clock] eq "core_clk"} {
+        lappend core_sinks $pin
+        break
+      }
+    }
+  }
+  if {![llength $core_sinks]} {
+    load_fail "$run: core_clk reaches no register"
+  }
+  set clock_port [sta::find_pin core_clk]
+  if {$clock_port eq "NULL"} {
+    load_fail "$run: no clock port core_clk"
+  }
+  set source [late_arrival $clock_port]
+  load_say "$run: [llength $core_sinks] clock pins of core_clk's registers"
+
+  if {![info exists load(-block)]} {
+
+    # Measure the partition alone from its clock port
+    set latest_pin [lindex $core_sinks 0]
+    foreach pin $core_sinks {
+      if {[late_arrival $pin] > [late_arrival $latest_pin]} {
+        set latest_pin $pin
+      }
+    }
+    insertion_figure partition "partition mean core_clk" [expr {[mean_arrival $core_sinks] - $source}] \
+      " over [llength $core_sinks] register clock pins"
+    insertion_figure partition "partition latest core_clk" [expr {[late_arrival $latest_pin] - $source}] \
+      " at [get_full_name $latest_pin]"
+  } else {
+
+    # Sort the register clock pins by partition
+    set partitions [get_cells -filter "ref_name == $load(-block)" *]
+    set top_sinks {}
+    foreach pin $core_sinks {
+      set name [get_full_name $pin]
+      set owner ""
+      foreach partition $partitions {
+        if {[string first [get_full_name $partition]/ $name] == 0} {
+          set owner [get_full_name $partition]
+          break
+        }
+      }
+      if {$owner eq ""} {
+        lappend top_sinks $pin
+      } else {
+        lappend partition_sinks($owner) $pin
+      }
+    }
+
+    # Measure the trunk to each partition and the insertion inside it
+    # A hierarchical pin has no arrival of its own (the timer gives -INF), so
+    # a partition's pin is read at the earliest of the partition's loads on
+    # its net. The wire from the pin to the partition's first buffers is
+    # therefore counted in the trunk.
+    foreach partition $partitions {
+      set name [get_full_name $partition]
+      set clock_pin [get_pins -quiet $name/core_clk]
+      if {![llength $clock_pin] || [$clock_pin net] eq "NULL"} {
+        load_fail "$run: $name has no connected clock pin core_clk"
+      }
+      set loads {}
+      set connected [[$clock_pin net] connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {[$pin is_leaf] && [$pin is_load] && [string first $name/ [get_full_name $pin]] == 0} {
+          lappend loads $pin
+        }
+      }
+      $connected finish
+      if {![llength $loads] || ![info exists partition_sinks($name)]} {
+        load_fail "$run: core_clk reaches no load or register through $name/core_clk"
+      }
+      set pin_arrival [late_arrival [lindex $loads 0]]
+      foreach pin $loads {
+        set pin_arrival [expr {min($pin_arrival, [late_arrival $pin])}]
+      }
+      insertion_figure trunk "trunk core_clk to $name/core_clk" [expr {$pin_arrival - $source}] ""
+      insertion_figure partition "partition mean core_clk in $name" \
+        [expr {[mean_arrival $partition_sinks($name)] - $pin_arrival}] \
+        " over [llength $partition_sinks($name)] register clock pins"
+    }
+
+    # Measure the mean arrival X of the top's own registers
+    if {[dict exists $insertion_budgets $corner top]} {
+      if {![llength $top_sinks]} {
+        load_fail "$run: core_clk reaches no register of the top"
+      }
+      insertion_figure top "top mean core_clk" [expr {[mean_arrival $top_sinks] - $source}] \
+        " over [llength $top_sinks] register clock pins"
+    }
+  }
+}
+
 # Read the skew of the worst launch and capture pair
 foreach check {setup hold} {
   set found 0
@@ -218,9 +358,14 @@ foreach side {late early} {
 close $stream
 load_say "$run: figures in $report"
 
-# Fail on a looser derate
+# Fail on a looser derate or an insertion over its budget
 if {$misses} {
   puts stderr "$script_name: FAIL $run: $misses derates looser than the specification's"
+}
+if {$insertion_misses} {
+  puts stderr "$script_name: FAIL $run: $insertion_misses insertion figures over the plan's budget"
+}
+if {$misses || $insertion_misses} {
   exit 1
 }
 load_say "$run: pass"
