@@ -121,6 +121,12 @@ export SVE_CTS_REPAIR_HOLD = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
+# Repair the repaired routes once more (flow/scripts/post_global_route.tcl)
+# On the fifth build's tree, one round took the violations by the global
+# route estimate from 198 to 89, and a second one back up to 108.
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+export SVE_GRT_REPAIR_ROUNDS = 1
+
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
 # the changed nets are routed again (flow/scripts/post_route_eco.tcl).

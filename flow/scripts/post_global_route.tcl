@@ -1,0 +1,34 @@
+# After global routing
+
+# Repair slew and capacitance again on the repaired routes
+# One round of repair after global routing left nets over the limits: the
+# buffers that it adds, and the timing repair after it, are routed again
+# incrementally, and some of those routes detour to three or four times
+# their span (a clone enable of 40 um ran 156 um over M3 to M6 and ended at
+# 262 ps of slew). Each round times the new routes and repairs them, until
+# no net is left or a round mends none.
+proc sve_grt_violations {} {
+  set count 0
+  foreach kind {-max_slew -max_capacitance} {
+    set text [sta::redirect_string_begin; report_check_types $kind -violators; sta::redirect_string_end]
+    incr count [regexp -all {\(VIOLATED\)} $text]
+  }
+  return $count
+}
+
+estimate_parasitics -global_routing
+set before [sve_grt_violations]
+utl::info FLW 990 "post_global_route: $before slew and capacitance violations on the routes"
+for {set round 1} {$round <= $::env(SVE_GRT_REPAIR_ROUNDS) && $before > 0} {incr round} {
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round$round.rpt
+  estimate_parasitics -global_routing
+  set after [sve_grt_violations]
+  utl::info FLW 991 "post_global_route: round $round, $after violations left (were $before)"
+  if {$after >= $before} {
+    break
+  }
+  set before $after
+}
