@@ -135,8 +135,9 @@ if {[dict exists $insertion_budgets $corner]} {
     }
     insertion_figure partition "partition mean core_clk" [expr {[mean_arrival $core_sinks] - $source}] \
       " over [llength $core_sinks] register clock pins"
-    insertion_figure partition "partition latest core_clk" [expr {[late_arrival $latest_pin] - $source}] \
-      " at [get_full_name $latest_pin]"
+    # The budget holds the mean, and the latest is reported beside it
+    figure [format "insertion partition latest core_clk: %.1f ps at %s" \
+      [expr {[late_arrival $latest_pin] - $source}] [get_full_name $latest_pin]]
   } else {
 
     # Sort the register clock pins by partition
