@@ -285,3 +285,47 @@ Overflow and DRC counts come from global and detailed routing.
      - see record
      - 7,267 um2
      - 2026-12-26-top-trunk
+   * - Buffer ECO after routing, trial
+     - sve_port
+     - b7cbe8e
+     - routed copy, stopped in detailed routing
+     - +2.4 ps (estimate)
+     - not read
+     - +5.2 ps (estimate)
+     - not run
+     - 45,918 at 90% of a pass
+     - +1.4%
+     - 2026-12-26-port-route-eco-trial
+   * - Fifth build, tree trial and sign-off run
+     - sve_port
+     - a432624 and the enable root after it
+     - sign-off
+     - +15.3 ps
+     - 0
+     - +4.8 ps
+     - 0, 39.7% used
+     - 0 after 10 passes; DRC 0
+     - 11,259 um2
+     - 2026-12-26-port-fifth-build
+   * - Top trunk in LVT, tree trial (partition insertion given as 305 ps)
+     - sve_top
+     - af2f242
+     - tree
+     - +4.5 ps (south inputs)
+     - not read
+     - +10.4 ps (SS), +6.4 ps (FF), south inputs
+     - not run
+     - not run
+     - not read
+     - 2026-12-26-top-trunk-lvt
+   * - West column fenced, tree trial
+     - sve_top
+     - 74eb39b
+     - tree
+     - -10.5 ps
+     - -21.9 ps
+     - -15.1 ps
+     - not run
+     - not run
+     - not read
+     - 2026-12-26-top-west-column

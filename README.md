@@ -18,33 +18,38 @@ top, `sve_top`, with 64 SRAM macros in all.
 
 The RTL, its reference model and testbench, the constraints and the flow
 are in place at both levels, and both levels have been taken to a routed
-GDS. Nothing is signed off yet. The partition was rebuilt after its first
-sign-off run (age register per service, macro clocks on the register tree,
-an enable branch for each clock-gate clone, a repair after routing, and a
-flavour swap pass against sign-off's own parasitics); its fourth whole run
-is SIGNOFF OPEN: setup, hold, routing, DRC, LVS, equivalence, the RTL
-comparison, the gate-level bench, clocks, power, coverage and mutants pass,
-and the slew limit and the IR-drop limit miss, both on the pending list.
+GDS. Nothing is signed off yet.
 
-The top now has its own clock trunk. H-trees along the north and south
-strips hang from a root in the middle channel, and every tap of the top's
-registers is delayed until it meets the partitions' own insertion delay
-(26 ps between the taps at the tree stage, against 450 ps between the first
-tree's branches). Its second whole sign-off run misses setup by 2.8 ps on 7
-south inputs and hold by 29.4 ps (SS) and 25.6 ps (FF), because the
-derates' spread on about 0.9 ns of insertion leaves the south inputs' setup
-and hold windows barely overlapping. Clock skew, clock slew, IR drop and DRC
-now pass. The figures come from the runs recorded in
-[runs/](runs/index.rst), each on the commit that the run names.
+The partition was built a fifth time with the layout review's fixes: a macro
+grid for the IR-drop limit, a clock root at the pin, clock gates that drive
+their registers directly, LVT clock buffers, a buffered enable tree for the
+gates, and the flow's wire capacitance scaled to sign-off's extraction with
+a 20% repair margin. Its whole sign-off run is SIGNOFF OPEN: setup (+15.3 ps)
+and hold (+4.8 ps) pass in every mode and corner, and DRC, routing, LVS,
+equivalence, the RTL comparison, the gate-level bench and power pass. Slew
+is down from 1,071 to 228 pins over 90 ps at SS, the IR drop from 0.86% to
+0.39% (VDD) and 0.42% (VSS, against 0.4%), and the clock-pin slew at TT
+regressed to 103 ps on the gates' own nets, all on the pending list.
+
+The top has its own clock trunk. Its second whole sign-off run, on the
+previous partition, missed the south inputs by 2.8 ps of setup and about
+30 ps of hold, because the derates' spread on about 0.9 ns of insertion
+closed their window. The plan now holds the insertion to a budget (Clock
+insertion budget), and a tree trial with the LVT trunk and the partition's
+new insertion opened the window by 38.8 ps. The top is being built again on
+the fifth partition's views, with its west column fenced; its figures in the
+table below are still those of the second run. The figures come from the
+runs recorded in [runs/](runs/index.rst), each on the commit that the run
+names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Descriptor rate per port, one service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
-| Partition setup at SS, routed, derated | 0 | +6.7 ps (-46.3 ps on 12 clone enables in the third run) | partition's fourth whole sign-off run, b7cbe8e |
-| Partition hold, every mode and corner | 0 | +3.0 ps | the same run |
-| Partition slew at SS | at most 90 ps | 1,071 pins over, worst 219 ps | the same run |
-| Partition IR drop | at most 0.4% | 0.86% (VDD), 0.82% (VSS) | the same run |
-| Partition clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 13.7 to 16.4 ps, 51.7 ps | the same run |
+| Partition setup at SS, routed, derated | 0 | +15.3 ps (+6.7 ps in the fourth build) | partition's fifth build, sign-off run |
+| Partition hold, every mode and corner | 0 | +4.8 ps | the same run |
+| Partition slew at SS | at most 90 ps | 228 pins over, worst 262 ps (1,071 in the fourth build) | the same run |
+| Partition IR drop | at most 0.4% | 0.39% (VDD), 0.42% (VSS) (0.86% and 0.82% in the fourth build) | the same run |
+| Partition clock pin slew at TT | at most 60 ps | 103.0 ps, 63 of 14,051 pins over (51.7 ps in the fourth build) | the same run |
 | Partition equivalence and RTL comparison | every register equal | 14,051 of 14,051 registers, all macro inputs | the same run |
 | Partition gate-level bench | every run passes | 24 of 24 | the same run |
 | Partition power (workload) | reported | 68.75 mW | the same run |
