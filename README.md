@@ -24,12 +24,15 @@ The partition was built a fifth time with the layout review's fixes: a macro
 grid for the IR-drop limit, a clock root at the pin, clock gates that drive
 their registers directly, LVT clock buffers, a buffered enable tree for the
 gates, and the flow's wire capacitance scaled to sign-off's extraction with
-a 20% repair margin. Its whole sign-off run is SIGNOFF OPEN: setup (+15.3 ps)
-and hold (+4.8 ps) pass in every mode and corner, and DRC, routing, LVS,
-equivalence, the RTL comparison, the gate-level bench and power pass. Slew
-is down from 1,071 to 228 pins over 90 ps at SS, the IR drop from 0.86% to
-0.39% (VDD) and 0.42% (VSS, against 0.4%), and the clock-pin slew at TT
-regressed to 103 ps on the gates' own nets, all on the pending list.
+a 20% repair margin. Its whole sign-off run ended SIGNOFF FAIL with 25
+checks passing: setup (+15.3 ps) and hold (+4.8 ps) pass in every mode and
+corner, and DRC, routing, LVS, equivalence, the RTL comparison, the
+gate-level bench and power pass. Slew is down from 1,071 to 228 pins over
+90 ps at SS and the IR drop from 0.86% to 0.39% (VDD) and 0.42% (VSS, against
+0.4%), both on the pending list. It failed on the clock-pin slew at TT,
+which regressed to 103 ps on the gates' own nets and is now on the pending
+list too, and on the record of its figures, which moved with the rebuild
+(power 68.7 to 73.2 mW, wire 559 to 588 mm) and was renewed.
 
 The top has its own clock trunk. Its second whole sign-off run, on the
 previous partition, missed the south inputs by 2.8 ps of setup and about
