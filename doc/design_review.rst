@@ -242,7 +242,7 @@ Findings from layout
        clock-path limit.
      - One BUFx24 at the clock pin drives the tree, its net repeated every
        60 um.
-     - Partition rebuild, ``make clock-slew``
+     - Fifth build, ``make clock-slew``: the port reads 19.6 ps at SS
    * - L4
      - Serious. ``delaybuf_0_core_clk`` and ``clkbuf_regs_0_core_clk`` put
        about 120 ps ahead of every free register, to balance the gated
@@ -276,18 +276,20 @@ Findings from layout
        M6 and the placement estimate, 10 to 16% low), and repair to a 20%
        margin. A buffer-inserting ECO after routing was tried and did not
        finish (incremental global routing, pin access).
-     - Run record "Wire RC of the flow against sign-off's extraction";
-       partition rebuild and its sign-off run
+     - Run record "Wire RC of the flow against sign-off's extraction"; fifth
+       build's sign-off run: 228 partition pins over at SS, open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.
      - Trees built to 60 ps at SS (L3 to L5).
-     - ``make clock-slew`` at both levels
+     - ``make clock-slew`` at both levels. Fifth build: 289 partition pins
+       over at SS, most on the gates' own nets, which were routed on M3 and
+       M4; open
    * - L9
      - Serious. Partition IR drop 0.86% and 0.82% against 0.4%.
      - The macro grid of the grid trial, with its own M5 straps over the
        macros' M4 bars.
-     - Partition rebuild and its sign-off run
+     - Fifth build's sign-off run: 0.39% (VDD) and 0.42% (VSS), open on VSS
    * - L10
      - Moderate. Clock trunks left their layers: 290 of 1,445 in the
        partition, 109 of 1,358 at the top.
