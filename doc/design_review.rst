@@ -296,7 +296,8 @@ Findings from layout
      - The pin connection that a trunk may make on other layers is stated
        in the plan (Clocking). The partition's gate subtrees, where most
        misses were, are gone (L4).
-     - ``make clock-trunks``
+     - ``make clock-trunks``: 23 of 350 partition trunks still leave their
+       layers in the fifth build, open
    * - L11
      - Moderate. Flat setup missed by 67.0 ps at SS in functional mode on a
        scan input, ``gen_port[6].u_port/cfg_wdata_q[41]/SI``, with
