@@ -55,9 +55,9 @@ names.
 | Partition clock pin slew at TT | at most 60 ps | 103.0 ps, 63 of 14,051 pins over (51.7 ps in the fourth build) | the same run |
 | Partition equivalence and RTL comparison | every register equal | 14,051 of 14,051 registers, all macro inputs | the same run |
 | Partition gate-level bench | every run passes | 24 of 24 | the same run |
-| Partition power (workload) | reported | 68.75 mW | the same run |
-| Partition global routing overflow | none | 0, at 37.7% use | rebuild, flow 40103d2 |
-| Partition detailed routing and DRC | no violation | 0 after 13 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | rebuild; third whole sign-off run |
+| Partition power (workload) | reported | 73.21 mW (68.75 mW in the fourth build) | partition's fifth build, sign-off run |
+| Partition global routing overflow | none | 0, at 39.7% use | fifth build |
+| Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
 | Top setup at SS, routed, derated | 0 | -2.8 ps on 7 of 22,203 endpoints (-810 ps on the first tree); TT and FF pass | top's second whole sign-off run, 3a53b72 |
 | Top hold, every mode and corner | 0 | -29.4 ps at SS (560 endpoints), -11.6 ps at TT, -25.6 ps at FF (-587 ps on the first tree) | the same run |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 36.0 ps at SS over 1,174 port registers, 45.0 ps (346 to 406 ps of port skew on the first tree) | the same run |
@@ -73,29 +73,26 @@ names.
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.8% of lines (989 of 991) and 99.8% of branches (409 of 410) | partition's second whole run; `function-top`, a1a374e |
 | Sign-off of the partition | SIGNOFF PASS | OPEN: 25 checks pass; slew (1,071 pins) and IR drop (0.86%) fail, both on the pending list | partition's fourth whole sign-off run, b7cbe8e |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
-| Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 290 of 1,445 partition trunks and 109 of 1,358 top trunks leave them (180 of 1,372 on the first tree) | `make clock-trunks` on the final databases |
-| Clock-path slew at every clock-tree pin, partition | at most 60 ps | 309 of 21,310 pins over at SS (worst 164.6 ps at the root, 82.3 ps at the clone gates' outputs), 14 at TT, 12 at FF | `make clock-slew STA_LEVEL=sve_port`, fourth run's files |
+| Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 23 of 350 partition trunks (290 of 1,445 in the fourth build) and 109 of 1,358 top trunks of the previous top leave them | `make clock-trunks` on the fifth build and the previous top |
+| Clock-path slew at every clock-tree pin, partition | at most 60 ps | 289 of 17,680 pins over at SS, 68 at TT, 44 at FF, worst 112.4 ps on the gates' own nets; the root 19.6 ps (309 pins and 164.6 ps at the root in the fourth build) | `make clock-slew STA_LEVEL=sve_port`, fifth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 2,484 of 186,724 pins over at SS (148.8 ps at a partition's root; 20 of them on the top's trunk, up to 107.3 ps), 123 at TT, 111 at FF | `make clock-slew STA_LEVEL=flat`, top of 3a53b72 |
 | Flat timing of the top with its partitions | 0 slack | setup -67.0 ps at SS, +109.7 ps at FF; hold -17.7 ps at SS, -46.1 ps at FF (first top: -692.5 ps and -664.6 ps) | `make flat-timing`, top of 3a53b72 |
 | Sign-off of the top | SIGNOFF PASS | second whole run, FAIL with 23 checks passing: setup (-2.8 ps) and hold (-29.4 ps) on the pending list, slew and levels open; ir, drc and clocks passed but for pending rows the run no longer needed, since removed. DRC: no V6 marker left (50,966 in the first run) | `signoff run signoff/sve_top.toml`, files of 3a53b72 |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
-partition's timing, equivalence, RTL comparison, gate-level bench, clocks and
-power, the top's clocks and IR drop, the floorplan and scan check, `signoff
+partition's timing, equivalence, RTL comparison, gate-level bench and power,
+the top's clocks and IR drop, the floorplan and scan check, `signoff
 --early` at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
-the
-partition's slew and IR drop (a grid that meets the drop limit at global
-route is recorded, and the partition must be built with it); the top's last
-few picoseconds of setup and about 30 ps of hold at the south inputs, its
-slew on long data nets, and its level check, which waits for the partition.
-Open among the project's own checks: flat timing (setup -67.0 ps at SS
-inside the partitions, hold -46.1 ps at FF into their descriptor
-registers), the clock-path slew at the partitions' roots and clone gates
-and at the far ends of the top trunk's segments, and the clock trunks that
-leave their layers. The partition is about twice the planned size at the lowest accepted `SERVICES`, so the
-plan's sizes are corrected in the plan (Sizes).
+the partition's slew (228 pins at SS), its VSS drop (0.42% against 0.4%) and
+its clock-pin slew at TT (103 ps on the gates' own nets); the top's south
+inputs, slew and level check, whose figures are still those of the previous
+top. Open among the project's own checks: the partition's clock-path slew
+and clock insertion against the plan's budget, the clock trunks that leave
+their layers, and flat timing, last measured on the previous top. The
+partition is about twice the planned size at the lowest accepted
+`SERVICES`, so the plan's sizes are corrected in the plan (Sizes).
 
 ## RTL freeze
 
