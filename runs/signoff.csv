@@ -7,11 +7,11 @@ sve_port,excepted_endpoints,0
 sve_port,exceptions,1
 sve_port,hold_slack_ns,0.00303
 sve_port,period_ns,1.111
-sve_port,power_mw,68.7457
+sve_port,power_mw,73.213
 sve_port,setup_slack_ns,0.006726
 sve_port,synth_cells,51186
 sve_port,timed_endpoints,59130
-sve_port,wire_length_um,559124
+sve_port,wire_length_um,588080
 sve_top,bench_port_rate_mdps,450
 sve_top,cell_area_um2,7266.57
 sve_top,core_area_um2,221068
