@@ -70,3 +70,13 @@ and the TT corner on these trees. The partition's figure of 305 ps was given
 to the balance by hand (``SVE_TRUNK_INSERTION_PS``), so the figures of the
 third column must be measured again on the partition's rebuilt views. The
 derivation is in the plan (Clock insertion budget).
+
+The top was then placed again with its west column fenced and built to the
+tree on the fifth partition's views (insertion 278.2 to 372.3 ps in the slow
+view). The balance ended with 116 delay buffers and a spread of 31.2 ps, and
+the south hold ECO read, at the tree stage in the flow's own sessions, hold
++5.4 ps at FF and +19.9 ps at SS and setup +9.9 ps at SS on the 1,032 south
+input endpoints after swapping 1,264 hold buffers to LVT. Global routing
+had no overflow. Its detailed routing and sign-off had not ended when this
+record was written.
+
