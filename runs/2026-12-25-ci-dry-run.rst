@@ -65,3 +65,13 @@ and an empty home folder, beside the top's sign-off run (45 min 45 s)::
 The lock check has nothing to compare in a clone (no lock beside it), as
 before. The commits after 131771d change records, the README, the pending
 list and the layout figures' script, which CI does not run.
+
+Run at f524525
+--------------
+
+``.ci/run`` in a fresh clone of f524525 with an empty home folder, after the
+partition's fifth build and the top's fenced west column went in, ended
+``16 passed, 0 failed`` (50 min, beside the top's detailed routing). The
+partition was placed with the new grid and margins, its floorplan check and
+its planted fault behaved as before, and the early sign-off of both levels
+passed, the top's on its fenced placement.
