@@ -163,8 +163,9 @@ flow-ci: port-gate port-gate-fails port-check port-check-fails early-port
 
 # Sign-off of both levels
 # Build both levels to GDS, then run the sign-off command at each level and
-# the project's own checks of the final layout. The partition's flavours are
-# swapped once more against sign-off's own parasitics before its views are
+# the project's own checks of the final layout. The routed partition is
+# repaired with buffers and sizes, routed again, and its flavours swapped
+# once more, each against sign-off's own parasitics, before its views are
 # written (port-eco-signoff). Each step runs even when an
 # earlier one failed, and the target fails if any did.
 signoff:

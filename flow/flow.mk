@@ -72,18 +72,28 @@ port-final: port-route
 	$(call orfs,sve_port) finish
 	$(call picture,sve_port,6_final)
 
-# Swap flavours once more on the filled partition against sign-off's own
-# parasitics, which sign-off extracts from the same database, then write its
-# report, netlist, parasitics and GDS again (flow/scripts/eco_signoff_stage.tcl).
-# Done once for each routed database.
+# ECOs on the routed, filled partition against sign-off's own parasitics,
+# which sign-off extracts from the same database each time:
+# - buffers and sizes for slew, setup and hold, clock buffers moved off
+#   shared rails, and the changed nets routed again
+#   (flow/scripts/eco_route_stage.tcl, pinned at ECO_THREADS, since detailed
+#   routing repeats exactly only at one thread count);
+# - flavour swaps once more (flow/scripts/eco_signoff_stage.tcl).
+# Each is followed by the final report, netlist, parasitics and GDS
+# (do-6_report do-gds). Done once for each routed database.
 PORT_ECO_OUT ?= build/eco/sve_port
 PORT_ECO_DONE = $(call results,sve_port)/eco_signoff.done
+ECO_THREADS := 6
 
 port-eco-signoff: port-final
 	$(call fresh,$(PORT_ECO_DONE),$(call results,sve_port)/5_route.odb) { \
-	signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT) && \
+	signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/route && \
+	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
+		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/route/parasitics && \
+	$(call orfs,sve_port) do-6_report do-gds && \
+	signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/swap && \
 	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_signoff_stage.tcl RUN_LOG_NAME_STEM=eco_signoff \
-		SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/parasitics && \
+		SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/swap/parasitics && \
 	$(call orfs,sve_port) do-6_report do-gds && \
 	$(call picture,sve_port,6_final) && \
 	touch $(PORT_ECO_DONE); }

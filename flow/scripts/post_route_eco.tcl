@@ -176,6 +176,59 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 utl::info FLW 957 "post_route_eco: $swapped cells given the SLVT flavour for setup, $restored given back for hold"
 
+# Hold: slow one cell of each path that misses hold by one flavour (SLVT to
+# LVT, LVT to RVT), where the setup slack through that cell stays over the
+# margin. The top's south inputs are timed across the whole insertion of the
+# trunk and the partition's tree, and routing took about 30 ps off both sides
+# of their window; a flavour changes no footprint and no wire.
+proc sve_eco_slower {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return "NULL"
+}
+set slowed 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set changed 0
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set best ""
+    set best_slack 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      # Registers, latches and clock gates keep their flavour
+      if {$inst eq "NULL" || [string match {*DFF*} [[$inst getMaster] getName]] || [regexp {^(SDF|ICG|DLL|DHL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack < $::env(SVE_ECO_HOLD_SWAP_SETUP_MARGIN) || $slack <= $best_slack} {
+        continue
+      }
+      if {[sve_eco_slower [$inst getMaster]] eq "NULL"} {
+        continue
+      }
+      set best $inst
+      set best_slack $slack
+    }
+    if {$best ne ""} {
+      $best swapMaster [sve_eco_slower [$best getMaster]]
+      incr changed
+    }
+  }
+  incr slowed $changed
+  utl::info FLW 963 "post_route_eco: hold pass $pass, [llength $ends] endpoints under 0, $changed cells given a slower flavour"
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 964 "post_route_eco: $slowed cells given a slower flavour for hold"
+
 # Slew: give the driver of each net over the limit the fastest flavour of its
 # own size
 proc sve_eco_slew_pins {} {

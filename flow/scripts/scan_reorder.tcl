@@ -32,9 +32,11 @@ proc chain_flops {net} {
 # Return the repair buffer on a link: one whose output net feeds a scan input
 # or another such buffer
 # At the top, links between the north strip and the west column carry up to
-# a dozen repeaters, so the search follows up to 32.
+# a dozen repeaters, and one from the west column's window broadcast to a
+# south row carried 35 after placement on the sixth partition's views, so the
+# search follows up to 64.
 proc link_buffer {net {depth 0}} {
-  if {$depth > 32} {
+  if {$depth > 64} {
     return ""
   }
   foreach iterm [$net getITerms] {

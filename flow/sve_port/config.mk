@@ -142,3 +142,13 @@ export SVE_GRT_REPAIR_ROUNDS = 1
 export POST_DETAIL_ROUTE_TCL = flow/scripts/post_route_eco.tcl
 export SVE_ECO_SETUP_MARGIN = 10
 export SVE_ECO_SETUP_SWAPS = 1
+
+# Buffer and size ECO after the final stage, against sign-off's parasitics
+# (flow/scripts/eco_route_stage.tcl): margins on slew and capacitance, and on
+# setup and hold slack
+export SVE_ECO_SLEW_MARGIN = 10
+export SVE_ECO_CAP_MARGIN = 10
+export SVE_ECO_ROUTE_SETUP_MARGIN = 5
+export SVE_ECO_HOLD_MARGIN = 5
+# A cell slowed by one flavour for hold keeps at least this setup slack
+export SVE_ECO_HOLD_SWAP_SETUP_MARGIN = 25

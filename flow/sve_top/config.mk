@@ -148,3 +148,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = flow/scripts/post_route_eco.tcl
 export SVE_ECO_SETUP_MARGIN = 10
 export SVE_ECO_SETUP_SWAPS = 1
+# A cell slowed by one flavour for hold keeps at least this setup slack
+export SVE_ECO_HOLD_SWAP_SETUP_MARGIN = 25

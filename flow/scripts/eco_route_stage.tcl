@@ -1,0 +1,179 @@
+# Buffer and size ECO on the routed, filled database, against sign-off's
+# parasitics, routed again incrementally
+#
+# The partition's sixth build left 184 pins over the 90 ps slew limit at SS,
+# on nets that routing had detoured to three to five times their span in the
+# context array (a clone enable of 52 um half-perimeter routed over 173 um
+# with 77 vias, 249 ps), and setup -34.2 ps on four clone enables. The flavour
+# swaps after routing (post_route_eco.tcl) change no wire and cannot mend a
+# wire-bound slew. This stage times the database against sign-off's own SS
+# and FF parasitics of the same database (SVE_ECO_SPEF_DIR), repairs slew,
+# setup and hold with buffers and sizes, moves apart clock buffers stacked on
+# one rail (the static drop peaked under such pairs), legalizes only the new,
+# resized and moved cells with every other cell locked, takes the wires off
+# every net of those cells, and routes those nets again: global routing
+# incrementally, then detailed routing of every net from the guides. Cells
+# are then filled and joined to the supplies again.
+#
+# Sign-off's parasitics must come from this same database: OpenSTA matches
+# them by name and does not say when a net is left without them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set ::clock_tree_built 1
+read_sdc $::env(SVE_SDC)
+source $::env(PLATFORM_DIR)/derate.tcl
+set_propagated_clock [all_clocks]
+
+if {![info exists ::env(SVE_ECO_SPEF_DIR)] || $::env(SVE_ECO_SPEF_DIR) eq ""} {
+  utl::error FLW 970 "eco_route_stage: SVE_ECO_SPEF_DIR names no folder of sign-off's parasitics"
+}
+foreach {corner spef} {WC SS BC FF} {
+  set file $::env(SVE_ECO_SPEF_DIR)/$spef.spef
+  if {![file exists $file]} {
+    utl::error FLW 971 "eco_route_stage: $file is missing"
+  }
+  read_spef -corner $corner $file
+}
+
+proc sve_eco_slew_count {} {
+  set text [sta::redirect_string_begin; report_check_types -max_slew -violators; sta::redirect_string_end]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+proc sve_eco_state {tag} {
+  utl::info FLW 972 [format "eco_route_stage %s: setup %.1f ps, hold %.1f ps, slew violations %d" \
+    $tag [worst_slack -max] [worst_slack -min] [sve_eco_slew_count]]
+}
+sve_eco_state in
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_route_slew_in.rpt
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# The router's incremental mode follows every change from here on
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental -congestion_iterations 30
+
+# Repairs. Nets that the repairs create have no parasitics until the next
+# extraction, so the figures after them are the repair's own view.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $::env(SVE_ECO_SLEW_MARGIN) -cap_margin $::env(SVE_ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SVE_ECO_ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(SVE_ECO_HOLD_MARGIN)
+sve_eco_state repaired
+
+# Clock buffers that share a rail within a strap pitch move apart along
+# their row (as flow/scripts/spread_clock_buffers.tcl does after the tree;
+# the legalizer had since put some back together)
+set pitch [expr {int($::env(SVE_CLOCK_BUFFER_PITCH) * [$block getDbUnitsPerMicron])}]
+set rails [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$master getWidth] < 1000} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach rail [list [$box yMin] [$box yMax]] {
+    dict lappend rails $rail [list $center $inst]
+  }
+}
+set spread [dict create]
+dict for {rail buffers} $rails {
+  set last ""
+  foreach item [lsort -integer -index 0 $buffers] {
+    lassign $item center inst
+    if {[dict exists $spread [$inst getName]]} {
+      continue
+    }
+    if {$last ne "" && $center - $last < $pitch} {
+      set shift [expr {$pitch - ($center - $last)}]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      dict set spread [$inst getName] 1
+      set center [expr {$center + $shift}]
+    }
+    set last $center
+  }
+}
+utl::info FLW 973 "eco_route_stage: [dict size $spread] clock buffers moved off a shared rail"
+
+# Legalize the new, resized and moved cells only
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net of a new, resized or moved cell
+proc sve_eco_unroute {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set unrouted [sve_eco_unroute [dict values $nets]]
+utl::info FLW 974 "eco_route_stage: $changed cells new, resized or moved; $unrouted of [dict size $nets] nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+
+# Detailed routing from the guides, every signal wire taken off
+# Detailed routing routes every net again in its first pass whether or not
+# its wires are kept, and with the wires kept, pin access found no access
+# point on a pin of a net that no repair had touched (DRT-1231 on a scan
+# flop's SE, 11 minutes into the first pass). Every signal net's wires are
+# therefore taken off, and the guides, those of untouched nets unchanged,
+# lead the router.
+set all_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    lappend all_nets $net
+  }
+}
+utl::info FLW 975 "eco_route_stage: wires taken off [sve_eco_unroute $all_nets] more nets"
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+if {![design_is_routed]} {
+  utl::error FLW 978 "eco_route_stage: nets are left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
