@@ -9,11 +9,8 @@
 # It runs in the detailed-route stage (POST_DETAIL_ROUTE_TCL), or alone from
 # the routed database that the stage keeps (eco_stage.tcl).
 #
-# An ECO that inserts buffers was tried on the first routed partition and
-# dropped for now: global routing started incrementally in a fresh session
-# spent over half an hour in maze routing on 9,293 nets, and routed afresh
-# after it, detailed routing reported over a million violations in its first
-# pass (run record "sve_port rebuild after the first sign-off").
+# At the partition, buffers are inserted after the final stage by a stage of
+# its own that routes the changed nets again (eco_route_stage.tcl).
 
 set eco_dir $::env(RESULTS_DIR)
 set eco_reports $::env(REPORTS_DIR)
@@ -116,13 +113,27 @@ proc sve_eco_flavour {master flavour} {
 # (repair_timing -sequence vt_swap) left 20 nets between the partition's
 # modules unrouted (ODB-0232).
 set ::sve_eco_original [dict create]
-proc sve_eco_path_cells {path_end} {
-  set names {}
+# A path's points begin at the clock source when clocks are propagated: only
+# the points from the startpoint on are data path. Clock buffers swapped as
+# if they were data took the top's setup from -164.8 to -1479.0 ps.
+proc sve_eco_data_pins {path_end} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set pins {}
+  set data 0
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
+    if {!$data} {
+      set data [expr {[get_full_name $pin] eq $start}]
     }
+    if {$data && ![get_property $pin is_port]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc sve_eco_path_cells {path_end} {
+  set names {}
+  foreach pin [sve_eco_data_pins $path_end] {
     lappend names [get_full_name [get_cells -of_objects $pin]]
   }
   return [lsort -unique $names]
@@ -191,17 +202,27 @@ proc sve_eco_slower {master} {
 set slowed 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set changed 0
+  set chosen [dict create]
   set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+  # Every path's output pins are read first: a timing query or a swap
+  # between two reads of paths frees the paths still to be read (a crash in
+  # PathExpanded on the top)
+  set paths {}
   foreach path_end $ends {
+    set pins {}
+    foreach pin [sve_eco_data_pins $path_end] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    lappend paths $pins
+  }
+  foreach pins $paths {
     set best ""
     set best_slack 0
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    foreach name $pins {
+      set pin [get_pins $name]
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
       # Registers, latches and clock gates keep their flavour
       if {$inst eq "NULL" || [string match {*DFF*} [[$inst getMaster] getName]] || [regexp {^(SDF|ICG|DLL|DHL)} [[$inst getMaster] getName]]} {
         continue
@@ -217,9 +238,12 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       set best_slack $slack
     }
     if {$best ne ""} {
-      $best swapMaster [sve_eco_slower [$best getMaster]]
-      incr changed
+      dict set chosen [$best getName] $best
     }
+  }
+  foreach best [dict values $chosen] {
+    $best swapMaster [sve_eco_slower [$best getMaster]]
+    incr changed
   }
   incr slowed $changed
   utl::info FLW 963 "post_route_eco: hold pass $pass, [llength $ends] endpoints under 0, $changed cells given a slower flavour"
