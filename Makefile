@@ -163,10 +163,10 @@ flow-ci: port-gate port-gate-fails port-check port-check-fails early-port
 
 # Sign-off of both levels
 # Build both levels to GDS, then run the sign-off command at each level and
-# the project's own checks of the final layout. The routed partition is
-# repaired with buffers and sizes, routed again, and its flavours swapped
-# once more, each against sign-off's own parasitics, before its views are
-# written (port-eco-signoff). Each step runs even when an
+# the project's own checks of the final layout. The partition's flavours are
+# swapped once more against sign-off's own parasitics before its views are
+# written, after a buffer ECO with PORT_ECO_ROUTE=1 (port-eco-signoff).
+# Each step runs even when an
 # earlier one failed, and the target fails if any did.
 signoff:
 	$(MAKE) --no-print-directory port-views

@@ -277,7 +277,11 @@ Findings from layout
        margin. A buffer-inserting ECO after routing was tried and did not
        finish (incremental global routing, pin access).
      - Run record "Wire RC of the flow against sign-off's extraction"; fifth
-       build's sign-off run: 228 partition pins over at SS, open
+       build's sign-off run: 228 partition pins over at SS; sixth build: 184.
+       A buffer ECO against sign-off's parasitics (run record "sve_port,
+       buffer ECO after routing") repairs them in its own view, but its
+       detailed routing had not converged after seven passes (9,689
+       violations). Open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.
@@ -293,7 +297,9 @@ Findings from layout
        macros' M4 bars.
      - Fifth build's sign-off run: 0.39% (VDD) and 0.42% (VSS). Sixth
        build, clock buffers moved off shared rails: 0.444% and 0.40%, open
-       on VDD
+       on VDD; its worst point is again a pair of leaf buffers on one rail,
+       which the legalizer put back together after the spreading. The buffer
+       ECO moves such pairs apart once more (36 buffers), not yet measured
    * - L10
      - Moderate. Clock trunks left their layers: 290 of 1,445 in the
        partition, 109 of 1,358 at the top.
@@ -337,3 +343,14 @@ Findings from layout
        0.783% and 0.861% on the floorplan by the same solver, which matched
        sign-off within 0.2 mV on the routed top. Open until the top is
        rebuilt and signed off on it
+   * - L15
+     - Moderate. After the tree stage's scan reordering, chain 1 of the top
+       ended on a south-row register, and its link to ``scan_out[1]`` on
+       the north edge ran through about 30 repeaters: -164.8 ps of setup in
+       functional mode against the half-period output budget, in the flow's
+       own extraction of the top routed on the sixth partition's views.
+     - Not fixed yet: the reordering should end each chain on the flops
+       nearest its scan-out port. The same run had stopped on a link of 35
+       repeaters, which the link search now follows (up to 64).
+     - Run record "sve_top on the sixth partition's views and the new grid".
+       Open

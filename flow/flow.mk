@@ -74,23 +74,29 @@ port-final: port-route
 
 # ECOs on the routed, filled partition against sign-off's own parasitics,
 # which sign-off extracts from the same database each time:
-# - buffers and sizes for slew, setup and hold, clock buffers moved off
-#   shared rails, and the changed nets routed again
+# - with PORT_ECO_ROUTE=1, buffers and sizes for slew, setup and hold, clock
+#   buffers moved off shared rails, and the nets routed again
 #   (flow/scripts/eco_route_stage.tcl, pinned at ECO_THREADS, since detailed
-#   routing repeats exactly only at one thread count);
+#   routing repeats exactly only at one thread count). Off by default: on the
+#   sixth build its detailed routing had not converged after seven passes
+#   (9,689 violations against 257 for the build's own routing at that pass;
+#   run record "sve_port, buffer ECO after routing");
 # - flavour swaps once more (flow/scripts/eco_signoff_stage.tcl).
 # Each is followed by the final report, netlist, parasitics and GDS
 # (do-6_report do-gds). Done once for each routed database.
 PORT_ECO_OUT ?= build/eco/sve_port
 PORT_ECO_DONE = $(call results,sve_port)/eco_signoff.done
+PORT_ECO_ROUTE ?= 0
 ECO_THREADS := 6
+
+port_eco_route = signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/route && \
+	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
+		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/route/parasitics && \
+	$(call orfs,sve_port) do-6_report do-gds &&
 
 port-eco-signoff: port-final
 	$(call fresh,$(PORT_ECO_DONE),$(call results,sve_port)/5_route.odb) { \
-	signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/route && \
-	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
-		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/route/parasitics && \
-	$(call orfs,sve_port) do-6_report do-gds && \
+	$(if $(filter 1,$(PORT_ECO_ROUTE)),$(port_eco_route)) \
 	signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/swap && \
 	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_signoff_stage.tcl RUN_LOG_NAME_STEM=eco_signoff \
 		SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/swap/parasitics && \

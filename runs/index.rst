@@ -362,3 +362,14 @@ Overflow and DRC counts come from global and detailed routing.
      - not run
      - not read
      - 2026-12-26-top-grid-trial
+   * - Buffer ECO after routing, trial
+     - sve_port
+     - 7f50d56
+     - ECO on the routed database, detailed routing not converged
+     - +6.7 ps (repair's own view)
+     - not read
+     - +5.1 ps (repair's own view)
+     - not run
+     - 9,689 after 7 passes, not converged
+     - not read
+     - 2026-12-27-port-route-eco

@@ -144,8 +144,8 @@ export SVE_ECO_SETUP_MARGIN = 10
 export SVE_ECO_SETUP_SWAPS = 1
 
 # Buffer and size ECO after the final stage, against sign-off's parasitics
-# (flow/scripts/eco_route_stage.tcl): margins on slew and capacitance, and on
-# setup and hold slack
+# (flow/scripts/eco_route_stage.tcl, run with PORT_ECO_ROUTE=1): margins on
+# slew and capacitance, and on setup and hold slack
 export SVE_ECO_SLEW_MARGIN = 10
 export SVE_ECO_CAP_MARGIN = 10
 export SVE_ECO_ROUTE_SETUP_MARGIN = 5
