@@ -622,54 +622,82 @@ these rows when this was written, each quoted as it stands.
        multiplexer (u_pipe/b_fdv_max_read): routing detoured the enable
        branches in the crowded context array (a branch of 42 um span ran 231
        um with 114 vias, 195 ps on one stage); the fifth build passed at +15.3
-       ps (run record "sve_port, sixth build")
+       ps (run record "sve_port, sixth build"); the buffer ECO after routing
+       reads +6.7 ps in its own view before routing, and its routing has not
+       converged (run record "sve_port, buffer ECO after routing")
    * - ``sve_port:electrical:slew/*``
      - 184 pins over the 90 ps slew limit at SS (91 at TT, 80 at FF), worst
        476 ps at wire31770/A: nets that routing detoured to several times
        their span in the context array; the repair round after global routing
        took the estimate from 303 to 181, and sign-off reads 184 (228 in the
-       fifth build) (run record "sve_port, sixth build")
+       fifth build) (run record "sve_port, sixth build"). Third attempt, a
+       buffer ECO after routing against sign-off's parasitics: repaired in its
+       own view, but its detailed routing had not converged after seven passes
+       (9,689 violations), so no routed result exists (run record "sve_port,
+       buffer ECO after routing")
    * - ``sve_port:ir:drop/*``
      - VDD 0.444% against 0.4% at SS (3.11 mV at
        clkbuf_leaf_16_core_clk_root), VSS 0.40% passes: moving clock buffers
        off shared rails took VSS from 0.42%, and the worst point is still
        under the LVT clock buffers, now on VDD with the power up from 73.2 to
-       75.7 mW (run record "sve_port, sixth build")
+       75.7 mW (run record "sve_port, sixth build"); that buffer shares its
+       rail with clkbuf_leaf_15_core_clk_root again, since the legalizer put
+       the pair back together after the spreading, and the buffer ECO moves
+       such pairs apart (36 buffers, not yet routed or measured)
    * - ``sve_top:slack:setup/*``
-     - -14.4 ps at SS on 5 of 22,203 endpoints (20.4 ps in all),
-       desc_data[256] to gen_port[2].u_south.port_desc_data[0], on the fifth
-       partition's views; TT and FF pass. The south inputs are timed across
-       the whole insertion of the top's trunk and the partition's tree, and
-       the derates' spread on it leaves a window of about 30 ps at the tree
-       stage, which routing took (run record "sve_top on the fifth partition's
-       views")
+     - -22.2 ps at SS in functional mode on 395 of 22,203 endpoints (4,877 ps
+       in all), desc_data[655] to gen_port[5].u_south.port_desc_data[15], on
+       the sixth partition's views (-14.4 ps on the fifth's). The south inputs
+       are timed across the whole insertion of the top's trunk and the
+       partition's tree, and the derates' spread on it left a window of about
+       5 ps of setup and 3 ps of hold after the south ECO at the tree stage,
+       which routing took (run record "sve_top on the sixth partition's views
+       and the new grid")
    * - ``sve_top:slack:hold/*``
-     - -14.2 ps at SS (365 of 22,119 endpoints) and -17.9 ps at FF (249), in
-       both modes: the south inputs (desc_data[412] to
-       gen_port[3].u_south.port_desc_data[28] at SS) and the south registers'
+     - -5.5 ps at SS (202 of 22,119 endpoints) and -24.6 ps at FF (427), in
+       both modes: the south inputs (desc_data[557] to
+       gen_port[4].u_south.port_desc_data[45] at SS) and the south registers'
        paths into the partitions' descriptor pins
-       (gen_port[5].u_south.port_desc_data[28] to gen_port[5].u_port at FF).
-       The scripted hold ECO closed them at the tree stage (+5.4 ps at FF,
-       +19.9 ps at SS in the flow's estimate); routing took about 30 ps off
-       both sides of the window, for the reason given under setup (run record
-       "sve_top on the fifth partition's views")
+       (gen_port[5].u_south.port_desc_data[7] to gen_port[5].u_port at FF),
+       the window reason given under setup; flavour swaps for hold after
+       routing (473 cells) were timed on the flow's own extraction (run record
+       "sve_top on the sixth partition's views and the new grid")
    * - ``sve_top:electrical:slew/*``
-     - 88 pins over 90 ps at SS (30 at TT, 28 at FF), worst 304 ps at
-       place45755/A on the reset fan-out to the ring station's synchroniser:
-       long data nets across the row whose repair buffers were routed far
-       apart; the repair after routing swaps flavours only (run record
-       "sve_top on the fifth partition's views")
+     - 76 pins over 90 ps at SS (35 at TT, 33 at FF), worst 345 ps at
+       wire63464/A: long data nets across the row whose repair buffers were
+       routed far apart; the repair after routing swaps flavours only, and the
+       buffer ECO stage is the partition's and has not converged there (run
+       record "sve_top on the sixth partition's views and the new grid")
    * - ``sve_top:ir:drop/*``
      - VDD 3.90% and VSS 4.14% against the top's 1.6% (29 mV at
-       gen_port[1].u_port): with the partition's own run on the same GDS in
-       place, sign-off counts each partition with its run's 73.21 mW (598.9 mW
-       in all, where the earlier runs had 12.6 mW with the partitions at
-       zero), and the M7 straps, M8/M9 mesh and bumps that passed then cannot
-       carry it; a grid trial at the partitions' current is the next attempt
-       (run record "sve_top on the fifth partition's views")
+       gen_port[1].u_port) on the old grid, with each partition counted at its
+       own run's 73.21 mW (run record "sve_top on the fifth partition's
+       views"). The new grid (M7 every 5.4 um over the partitions, M8/M9 mesh)
+       read 0.783%/0.861% on the floorplan in the flow's analysis (run record
+       "sve_top power grid at the partitions' current, a trial"); routed on
+       the sixth partition's views it passed at sign-off only with the
+       partitions counted at zero, since no run of the partition's own had
+       judged that GDS, so the row stays until a run with the partitions'
+       current (run record "sve_top on the sixth partition's views and the new
+       grid")
    * - ``sve_top:levels:sve_port``
-     - the partition's own run on the same GDS says FAIL (run record
-       "sve_port, fifth build"); the partition must pass first
+     - no run of the partition's own has judged the sixth build's GDS, on
+       which the top now stands (its sign-off runs were partial), and the
+       fifth build's whole run said FAIL (run records "sve_port, fifth build"
+       and "sve_port, sixth build"); the partition must pass first
+   * - ``sve_top:slack:output_setup/*``
+     - -173.1 ps at SS in functional mode on 3 of 155 output endpoints,
+       gen_port[1].u_south.port_desc_data[36] to scan_out[1] through about 30
+       repeaters: the tree stage's scan reordering ended chain 1 on a south-
+       row register, far from its port on the north edge (design review L15);
+       the reordering should end each chain on the flops nearest its scan-out
+       port (run record "sve_top on the sixth partition's views and the new
+       grid")
+   * - ``sve_top:clocks:slew/*``
+     - clock-pin slew at TT 96.3 ps against 60 ps on 2 of 9,954 pins,
+       u_window_broadcast.win_number[103]$_DFF_P_/CLK in the west column, new
+       in this build (run record "sve_top on the sixth partition's views and
+       the new grid")
    * - ``clock-slew``
      - partition alone: 15 of 18,488 clock-tree pins over 60 ps at SS (6 at
        FF), worst 135.1 ps at clkbuf_1_0_0_core_clk_root_regs/A and 116.2 ps

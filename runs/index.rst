@@ -373,3 +373,14 @@ Overflow and DRC counts come from global and detailed routing.
      - 9,689 after 7 passes, not converged
      - not read
      - 2026-12-27-port-route-eco
+   * - Top on the sixth partition's views and the new grid, sign-off checks without drc
+     - sve_top
+     - 94525f6
+     - sign-off checks (no sign-off)
+     - -22.2 ps (inputs), -173.1 ps (``scan_out[1]``)
+     - -4.9 ns
+     - -5.5 ps (SS), -24.6 ps (FF)
+     - 0
+     - 0 after 22 passes; DRC not run
+     - 7,464 um2
+     - 2026-12-27-top-new-grid

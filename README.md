@@ -33,14 +33,22 @@ but routing detours in the context array cost it setup (-34.2 ps), the VDD
 drop (0.444%) and 17 ps of insertion, so neither build is signed off (run
 record "sve_port, sixth build").
 
-The top has its own clock trunk. Routed on the fifth partition's views, it
-misses the south inputs by 14.4 ps of setup and 17.9 ps of hold, because
-routing took the window of about 30 ps that the tree left (run record "sve_top
-on the fifth partition's views"). With each partition counted at its own
-run's power, the top's IR drop reads 3.90% and 4.14% against 1.6%; a grid
-sized for that current reads 0.78% and 0.86% on the floorplan and is in the
-flow for the top's next build (run record "sve_top power grid at the
-partitions' current, a trial"). The figures come from the runs recorded in
+A third attempt at the partition's slew, a buffer ECO on the routed
+database against sign-off's own parasitics (`PORT_ECO_ROUTE=1`), repairs
+slew, setup and hold in its own view, but its detailed routing had not
+converged after seven passes (9,689 violations), so it is off by default and
+has no routed result (run record "sve_port, buffer ECO after routing").
+
+The top has its own clock trunk. It was built again on the sixth
+partition's views with a grid sized for the partitions' current (M7 straps
+every 5.4 um over the partitions, an M8 and M9 mesh) and routed with 0
+overflow and 0 violations. Its sign-off checks without drc fail setup on
+the south inputs (-22.2 ps) and on `scan_out[1]` (-173.1 ps, a scan chain
+that now ends far from its port), hold (-5.5 ps at SS, -24.6 ps at FF),
+slew (76 pins) and two clock pins of the west column (96.3 ps at TT). Its
+IR drop was not read with the partitions drawing current, since no run of
+the sixth partition's own had judged its GDS (run record "sve_top on the sixth
+partition's views and the new grid"). The figures come from the runs recorded in
 [runs/](runs/index.rst), each on the commit that the run names.
 
 | Target | Specification | Measured | Run, commit |
@@ -56,12 +64,12 @@ partitions' current, a trial"). The figures come from the runs recorded in
 | Partition power (workload) | reported | 75.65 mW (73.21 mW in the fifth build) | the same runs |
 | Partition global routing overflow | none | 0, at 39.7% use | fifth build |
 | Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
-| Top setup at SS, routed, derated | 0 | -14.4 ps on 5 of 22,203 endpoints (-2.8 ps on the previous top); TT and FF pass | top on the fifth partition's views, sign-off checks without drc, 90a143c |
-| Top hold, every mode and corner | 0 | -14.2 ps at SS (365 endpoints), -17.9 ps at FF (249); -29.4 ps and -25.6 ps on the previous top | the same run |
-| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | pass (36.0 ps of port skew and 45.0 ps of pin slew on the previous top) | the same run |
-| Top IR drop | at most 1.6% | 3.90% (VDD), 4.14% (VSS) with each partition drawing 73.21 mW (1.01% and 1.04% on the previous top, whose run counted the partitions at zero) | the same run |
-| Top slew at SS | at most 90 ps | 88 pins over, worst 304 ps (349 on the previous top) | the same run |
-| Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 12 passes, 548 mm | top on the fifth partition's views, 90a143c |
+| Top setup at SS, routed, derated | 0 | -22.2 ps on 395 of 22,203 endpoints (south inputs), and -173.1 ps on `scan_out[1]` (chain end far from its port); -14.4 ps on the fifth partition's views | top on the sixth partition's views and the new grid, sign-off checks without drc, 94525f6 |
+| Top hold, every mode and corner | 0 | -5.5 ps at SS (202 endpoints), -24.6 ps at FF (427); -14.2 ps and -17.9 ps on the fifth partition's views | the same run |
+| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | port skew passes; pin slew 96.3 ps at TT on 2 of 9,954 pins in the west column (passed on the fifth partition's views) | the same run |
+| Top IR drop | at most 1.6% | 3.90% (VDD), 4.14% (VSS) with each partition drawing 73.21 mW, on the old grid; the new grid reads 0.783% and 0.861% on the floorplan in the flow's analysis, and was not read at sign-off with the partitions drawing current | top on the fifth partition's views, sign-off checks without drc, 90a143c; grid trial, 6edeab6 |
+| Top slew at SS | at most 90 ps | 76 pins over, worst 345 ps (88 on the fifth partition's views) | the same run |
+| Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 22 passes, 546.6 mm | top on the sixth partition's views and the new grid, 7f50d56 |
 | Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
 | Partition cells (estimate) | about 24,000 at 128 services | 51,186 at 64 services (synthesis) | rebuild, ffba233 |
@@ -122,6 +130,7 @@ The project needs the tools of this machine's image, on the path:
 | `make function-port`, `make function-top` | signoff's lock, design, bench, coverage and mutants at one level |
 | `make port-place`, `make top-place` | A level from RTL through detailed placement, in `build/flow/` |
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | The partition's clock tree, routing, GDS, and its views written one corner a session |
+| `make port-eco-signoff` | The routed partition's flavours swapped once more against sign-off's own parasitics of its final database, then its report, netlist, parasitics and GDS written again. With `PORT_ECO_ROUTE=1`, a buffer and size ECO against those parasitics comes first, with the changed nets routed again; its routing did not converge on the sixth build, so it is off by default |
 | `make top-cts`, `make top-route`, `make top-final`, `make top-bumps` | The same for the top, and the bumps' feed points for sign-off |
 | `make port-check` | The floorplan and scan check on the placed partition |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the synthesized top |
