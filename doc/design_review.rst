@@ -341,8 +341,10 @@ Findings from layout
        straps of 2.0 um at 6.667 um.
      - Run record "sve_top power grid at the partitions' current, a trial":
        0.783% and 0.861% on the floorplan by the same solver, which matched
-       sign-off within 0.2 mV on the routed top. Open until the top is
-       rebuilt and signed off on it
+       sign-off within 0.2 mV on the routed top. Routed on the sixth
+       partition's views, with each partition at 75.65 mW: 1.01% and 0.99%
+       at sign-off (run record "sve_top on the sixth partition's views and
+       the new grid")
    * - L15
      - Moderate. After the tree stage's scan reordering, chain 1 of the top
        ended on a south-row register, and its link to ``scan_out[1]`` on

@@ -668,23 +668,12 @@ these rows when this was written, each quoted as it stands.
        routed far apart; the repair after routing swaps flavours only, and the
        buffer ECO stage is the partition's and has not converged there (run
        record "sve_top on the sixth partition's views and the new grid")
-   * - ``sve_top:ir:drop/*``
-     - VDD 3.90% and VSS 4.14% against the top's 1.6% (29 mV at
-       gen_port[1].u_port) on the old grid, with each partition counted at its
-       own run's 73.21 mW (run record "sve_top on the fifth partition's
-       views"). The new grid (M7 every 5.4 um over the partitions, M8/M9 mesh)
-       read 0.783%/0.861% on the floorplan in the flow's analysis (run record
-       "sve_top power grid at the partitions' current, a trial"); routed on
-       the sixth partition's views it passed at sign-off only with the
-       partitions counted at zero, since no run of the partition's own had
-       judged that GDS, so the row stays until a run with the partitions'
-       current (run record "sve_top on the sixth partition's views and the new
-       grid")
    * - ``sve_top:levels:sve_port``
-     - no run of the partition's own has judged the sixth build's GDS, on
-       which the top now stands (its sign-off runs were partial), and the
-       fifth build's whole run said FAIL (run records "sve_port, fifth build"
-       and "sve_port, sixth build"); the partition must pass first
+     - the partition's own run on the sixth build's GDS, on which the top now
+       stands, is partial (power, lvs and routing, which pass), and the fifth
+       build's whole run said FAIL (run records "sve_port, fifth build" and
+       "sve_top on the sixth partition's views and the new grid"); the
+       partition must pass first
    * - ``sve_top:slack:output_setup/*``
      - -173.1 ps at SS in functional mode on 3 of 155 output endpoints,
        gen_port[1].u_south.port_desc_data[36] to scan_out[1] through about 30

@@ -91,7 +91,7 @@ build's own routing from the same guides:
      - 10,131
      - 9,689
 
-Each pass took about 15 minutes. The router writes its violation report only
+Passes 7 and 8 read 9,597 and 8,996. Each pass took about 15 minutes. The router writes its violation report only
 at its end, so where the 10,000 violations lie was not read. Candidate
 causes, none tested: the new and moved cells were legalized without the
 flow's detailed-placement padding, so some abut cells whose pins are hard to

@@ -103,7 +103,7 @@ levels``.
    * - IR drop
      - 3.90% / 4.14%
      - passes, but with the partitions at zero the figure says nothing of
-       the grid at their current
+       the grid at their current; see below
    * - grid, routing, lvs, crossings, placement, macros, sdc, constrained,
        exceptions, corners, parasitics, structure, design, size, lock
      - pass
@@ -117,6 +117,22 @@ routing. Hold at SS is nearer (-5.5 ps against -14.2) and at FF further
 flavour swaps for hold (473 cells) ran on the flow's own extraction, which
 read -36.9 ps after them. The clock-pin slew is new: two registers of the west column's
 window broadcast. The scan-out path is L15.
+
+The grid at the partitions' current
+-----------------------------------
+
+``signoff run signoff/sve_port.toml --only power,lvs,routing`` on the sixth
+partition (all three pass; the run says PARTIAL), then ``signoff run
+signoff/sve_top.toml --only power,ir,levels`` on this top. Sign-off now counted
+each partition with its run's 75.65 mW (618.4 mW in all), and read::
+
+    VDD  Worstcase IR drop: 7.05e-03 V   (1.01%)
+    VSS  Worstcase IR drop: 6.90e-03 V   (0.99%)
+
+against the top's 1.6%. The ir check failed only because the pending row for
+the drop was no longer needed, and the row was removed. With the partition's
+own 0.444% (VDD, sixth build) the summed drop is 1.45%, under 2%. ``levels``
+stays open: the partition's run on this GDS is partial.
 
 Not run: drc, flat timing, the top's clock and trunk checks, and sign-off of
 the partition on whose views this top was built.

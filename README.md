@@ -45,9 +45,10 @@ every 5.4 um over the partitions, an M8 and M9 mesh) and routed with 0
 overflow and 0 violations. Its sign-off checks without drc fail setup on
 the south inputs (-22.2 ps) and on `scan_out[1]` (-173.1 ps, a scan chain
 that now ends far from its port), hold (-5.5 ps at SS, -24.6 ps at FF),
-slew (76 pins) and two clock pins of the west column (96.3 ps at TT). Its
-IR drop was not read with the partitions drawing current, since no run of
-the sixth partition's own had judged its GDS (run record "sve_top on the sixth
+slew (76 pins) and two clock pins of the west column (96.3 ps at TT). With each
+partition drawing its own run's 75.65 mW (618.4 mW in all), the new grid
+reads 1.01% (VDD) and 0.99% (VSS) against 1.6%, and the drop is no longer
+on the pending list (run record "sve_top on the sixth
 partition's views and the new grid"). The figures come from the runs recorded in
 [runs/](runs/index.rst), each on the commit that the run names.
 
@@ -67,7 +68,7 @@ partition's views and the new grid"). The figures come from the runs recorded in
 | Top setup at SS, routed, derated | 0 | -22.2 ps on 395 of 22,203 endpoints (south inputs), and -173.1 ps on `scan_out[1]` (chain end far from its port); -14.4 ps on the fifth partition's views | top on the sixth partition's views and the new grid, sign-off checks without drc, 94525f6 |
 | Top hold, every mode and corner | 0 | -5.5 ps at SS (202 endpoints), -24.6 ps at FF (427); -14.2 ps and -17.9 ps on the fifth partition's views | the same run |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | port skew passes; pin slew 96.3 ps at TT on 2 of 9,954 pins in the west column (passed on the fifth partition's views) | the same run |
-| Top IR drop | at most 1.6% | 3.90% (VDD), 4.14% (VSS) with each partition drawing 73.21 mW, on the old grid; the new grid reads 0.783% and 0.861% on the floorplan in the flow's analysis, and was not read at sign-off with the partitions drawing current | top on the fifth partition's views, sign-off checks without drc, 90a143c; grid trial, 6edeab6 |
+| Top IR drop | at most 1.6% | 1.01% (VDD, 7.05 mV), 0.99% (VSS, 6.90 mV) on the new grid with each partition drawing 75.65 mW (3.90% and 4.14% on the old grid at 73.21 mW) | `signoff run signoff/sve_top.toml --only power,ir,levels` on the top of the sixth partition's views, 9338a06 |
 | Top slew at SS | at most 90 ps | 76 pins over, worst 345 ps (88 on the fifth partition's views) | the same run |
 | Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 22 passes, 546.6 mm | top on the sixth partition's views and the new grid, 7f50d56 |
 | Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
@@ -92,8 +93,8 @@ pin slew, the top's clocks, the floorplan and scan check, `signoff --early`
 at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
 the partition's setup (-34.2 ps in the sixth build), slew (184 pins at SS)
-and VDD drop (0.444%); the top's south inputs, slew, IR drop and level
-check. Open among the project's own checks: the partition's clock-path slew
+and VDD drop (0.444%); the top's south inputs, scan-out path, slew,
+clock-pin slew and level check. Open among the project's own checks: the partition's clock-path slew
 on the root's first branches, its clock insertion against the plan's budget,
 the clock trunks that leave their layers, and flat timing, last measured on
 an older top. The hand-off views are built by `make handoff` but not yet
