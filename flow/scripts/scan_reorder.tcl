@@ -121,8 +121,12 @@ foreach chain $chains {
   set driver [[$port getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set sink [[$driver getInst] findITerm A]
+    lassign [center [$driver getInst]] sx sy
   } else {
     set sink $port
+    set box [$port getBBox]
+    set sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sy [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   set last_net [[[lindex $flops end] findITerm QN] getNet]
   set net [$sink getNet]
@@ -151,14 +155,26 @@ foreach chain $chains {
     }
     lappend group_items [list [expr {$sx / [llength $members]}] [expr {$sy / [llength $members]}] $members]
   }
+  # The chain ends on the clock group nearest its scan-out sink, walked
+  # backwards from the sink, so that the link to the scan-out port is short.
+  # With the groups walked nearest first from the start alone, the top's
+  # chain 1 ended on a south-row register and its link to scan_out[1] on the
+  # north edge ran through about 30 repeaters (-173.1 ps of output setup).
+  # The longer link is now one between two flops, which has the whole cycle.
+  set last_group [lindex [nearest_order $sx $sy $group_items] 0]
+  set rest [lsearch -all -inline -not -exact $group_items $last_group]
   lassign $origin x y
   set order {}
-  foreach group [nearest_order $x $y $group_items] {
+  foreach group [nearest_order $x $y $rest] {
     set items [lmap inst [lindex $group 2] {concat [center $inst] $inst}]
     foreach item [nearest_order $x $y $items] {
       lappend order [lindex $item 2]
       lassign $item x y
     }
+  }
+  set items [lmap inst [lindex $last_group 2] {concat [center $inst] $inst}]
+  foreach item [lreverse [nearest_order $sx $sy $items]] {
+    lappend order [lindex $item 2]
   }
 
   # Never end a chain on a synchronizer's first stage
