@@ -53,6 +53,11 @@ if {[info exists ::env(SVE_TREE_ONLY)] && $::env(SVE_TREE_ONLY)} {
   return
 }
 
+# Registers far from their leaf buffer (flow/scripts/leaf_reach.tcl)
+if {[info exists ::env(SVE_LEAF_REACH)]} {
+  source [file join [file dirname [info script]] leaf_reach.tcl]
+}
+
 # Hang the macros on the register tree and chain the scan flops leaf by leaf
 # Only the partition takes its macros off the tree. The top's tree balances
 # the partitions by the insertion delay of their views.

@@ -119,6 +119,10 @@ export HOLD_SLACK_MARGIN = 10
 # global routing is skipped: at the top it took most of an hour, and the
 # repair after detailed routing works on extracted wires.
 export SVE_CTS_REPAIR_HOLD = 1
+# A register farther than this from its leaf buffer moves to a nearer leaf
+# of the same clock (flow/scripts/leaf_reach.tcl): the builder had left one
+# 89 um from its leaf, at 96.3 ps of clock-pin slew at TT
+export SVE_LEAF_REACH = 40
 # Slew and capacitance are repaired with a margin, since the flow's wire
 # estimate read about 10% low against sign-off's extraction at the
 # partition's slew violators, with its RC already scaled
