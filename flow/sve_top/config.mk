@@ -38,6 +38,7 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 975
 export POST_SYNTH_TCL = flow/scripts/scan_swap.tcl
+export SYNTH_CANONICALIZE_TCL = flow/scripts/synth_keep.tcl
 
 # Stage reports
 # The stock metrics report times every path from each input, which took
@@ -145,6 +146,12 @@ export SVE_SOUTH_HOLD_SETUP_MARGIN = 15
 export SVE_SOUTH_HOLD_STAGE_PS = 14 28 32
 export SVE_SOUTH_HOLD_SWAP_PS = 3 6 7
 export SKIP_INCREMENTAL_REPAIR = 1
+# Slew and capacitance alone are repaired on the global routes
+# (flow/scripts/post_global_route.tcl): the routed top had 76 pins over the
+# 90 ps slew limit at SS, on long data nets whose repair buffers, placed on
+# the placement estimate, were routed far apart
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
+export SVE_GRT_REPAIR_ROUNDS = 1
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
