@@ -351,8 +351,32 @@ Findings from layout
        the north edge ran through about 30 repeaters: -164.8 ps of setup in
        functional mode against the half-period output budget, in the flow's
        own extraction of the top routed on the sixth partition's views.
-     - Not fixed yet: the reordering should end each chain on the flops
-       nearest its scan-out port. The same run had stopped on a link of 35
+     - The reordering ends each chain on the clock group nearest its
+       scan-out sink, walked back from the sink; the longer link is now
+       between two flops. The same run had stopped on a link of 35
        repeaters, which the link search now follows (up to 64).
-     - Run record "sve_top on the sixth partition's views and the new grid".
-       Open
+     - Run record "sve_top tree and global-route trials": at the tree stage
+       every top chain ends on a north-strip register and ``scan_out[1]``
+       reads +316.1 ps by the placement estimate. Not yet routed or signed
+       off. Open
+   * - L16
+     - Minor. Sign-off read 96.3 ps of clock-pin slew at TT on
+       ``u_window_broadcast.win_number[103]``, 89 um from the leaf buffer
+       that the tree builder's clustering gave it.
+     - A register farther than 40 um from its leaf buffer moves to the
+       nearest leaf of the same clock below the same gate, before the taps
+       are balanced (``flow/scripts/leaf_reach.tcl``).
+     - Run record "sve_top tree and global-route trials": 28 registers moved,
+       none left over 42.1 um from its leaf, the south window unchanged. Not
+       yet routed or signed off. Open
+   * - L17
+     - Moderate. Synthesis merged the window broadcast's equivalent start
+       registers, 8 kept of 36, so one register above port 0 drove
+       ``win_start`` of all eight partitions: -154.6 ps at
+       ``gen_port[7].u_port/win_start`` by the global routes once slew was
+       repaired on them.
+     - The broadcast's registers are kept through synthesis
+       (``flow/scripts/synth_keep.tcl``), so that placement can stand each
+       stage along the row as the design has it.
+     - Run record "sve_top tree and global-route trials": synthesis of the
+       top, 20,750 cells. Not yet placed. Open

@@ -67,6 +67,12 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Placement
+# A lower target (0.55, just above the placed utilization of 51.2%) spread
+# the context array to the macro columns and took the slew and capacitance
+# violations on the global routes from 181 to 55, but setup at SS on them
+# from -181.1 to -313.7 ps (TNS -7.2 to -141 ns): the decode and the clone
+# enables ran longer (run record "sve_port, seventh build: placement density
+# and repairs on the global routes"). The target stays at 0.62.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/post_detail_place.tcl
@@ -135,6 +141,10 @@ export CAP_MARGIN = 20
 # route estimate from 198 to 89, and a second one back up to 108.
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export SVE_GRT_REPAIR_ROUNDS = 1
+# Then two rounds of slew, setup and hold repair on the routes, in a stage of
+# their own, which keeps the better (flow/scripts/grt_repair_stage.tcl, make
+# port-route)
+export SVE_GRT_STAGE_ROUNDS = 2
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
