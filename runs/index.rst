@@ -384,3 +384,25 @@ Overflow and DRC counts come from global and detailed routing.
      - 0 after 22 passes; DRC not run
      - 7,464 um2
      - 2026-12-27-top-new-grid
+   * - Top tree and global-route trials (scan chain ends, leaf reach, slew on the routes)
+     - sve_top
+     - e72daaf
+     - tree; global routes for the slew round
+     - -5.9 ps (tree, placement estimate); -154.6 ps (global routes, after the slew round)
+     - -25.2 ns (global routes)
+     - -19.8 ps (tree, before the south ECO)
+     - not read
+     - not run
+     - not read
+     - 2026-12-27-top-tree-trials
+   * - Seventh build, placement density 0.55
+     - sve_port
+     - 744074c
+     - global routes
+     - -313.7 ps
+     - -141.5 ns
+     - +8.3 ps
+     - 0, 738.4 mm
+     - not run
+     - 11,551 um2 (tree)
+     - 2026-12-27-port-seventh-build
