@@ -141,10 +141,11 @@ export CAP_MARGIN = 20
 # route estimate from 198 to 89, and a second one back up to 108.
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export SVE_GRT_REPAIR_ROUNDS = 1
-# Then two rounds of slew, setup and hold repair on the routes, in a stage of
-# their own, which keeps the better (flow/scripts/grt_repair_stage.tcl, make
-# port-route)
-export SVE_GRT_STAGE_ROUNDS = 2
+# Then one round of slew, setup and hold repair on the routes, in a stage of
+# its own (flow/scripts/grt_repair_stage.tcl, make port-route). A second
+# round read worse on the seventh build, and on the sixth build's routes its
+# incremental routing ran over 16 minutes without ending
+export SVE_GRT_STAGE_ROUNDS = 1
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only

@@ -1,0 +1,57 @@
+sve_port, sixth build routed again from its global routes
+=========================================================
+
+The sixth build's global-route database (its placement, tree and repairs,
+flow files of 9352796) was taken through the new repair stage on the global
+routes (``flow/scripts/grt_repair_stage.tcl``, run record "sve_port, seventh
+build: placement density and repairs on the global routes") and routed
+again, in a build folder of its own, at 8 threads. The aim: the VDD drop
+(0.444%, worst under a pair of LVT leaf buffers on one rail, which one pass
+of spreading had left) and setup (-34.2 ps at sign-off), with the slew class
+(three attempts recorded) measured again.
+
+This database is not what ``make port-route`` now builds from synthesis: the
+sixth build's tree was spread in one pass and its global-route stage had no
+repair stage after it. The stage itself ran as committed, with one round.
+
+Repair stage on the global routes
+---------------------------------
+
+The probe of the global routes (``estimate_parasitics -global_routing``,
+the flow's derates) and the stage's own lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global routes
+     - Setup at WC
+     - Hold at BC
+     - Slew and capacitance violations
+   * - the sixth build's own
+     - -181.1 ps
+     - -6.3 ps
+     - 181
+   * - routed again in the stage's session
+     - -114.7 ps
+     - -1.6 ps
+     - 109
+   * - clock buffers moved apart (42 pairs on one rail to 4, 36 buffers)
+     - -131.5 ps
+     - -33.3 ps
+     - 168
+   * - after one round of repairs (slew, then setup and hold)
+     - -114.0 ps
+     - -17.6 ps
+     - 278
+
+A second round's incremental routing ran for over 16 minutes without ending
+and was stopped; the stage now runs one round. The round's repairs each read
+clean in their own view (setup repaired to +2 ps before the legalization),
+and the incremental routing of the changed nets then took the figures
+above: on these routes, as in the seventh build, a repair that adds cells
+in the context array lengthens other nets' routes.
+
+Detailed routing and after
+--------------------------
+
+Started from the round's database at 8 threads; see below for its figures.

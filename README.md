@@ -45,11 +45,23 @@ every 5.4 um over the partitions, an M8 and M9 mesh) and routed with 0
 overflow and 0 violations. Its sign-off checks without drc fail setup on
 the south inputs (-22.2 ps) and on `scan_out[1]` (-173.1 ps, a scan chain
 that now ends far from its port), hold (-5.5 ps at SS, -24.6 ps at FF),
-slew (76 pins) and two clock pins of the west column (96.3 ps at TT). With each
+slew (76 pins) and two clock pins in the north strip (96.3 ps at TT). With each
 partition drawing its own run's 75.65 mW (618.4 mW in all), the new grid
 reads 1.01% (VDD) and 0.99% (VSS) against 1.6%, and the drop is no longer
 on the pending list (run record "sve_top on the sixth
-partition's views and the new grid"). The figures come from the runs recorded in
+partition's views and the new grid").
+
+The top's tree stage was run again on a copy of that placement for three of
+its open classes (run record "sve_top tree and global-route trials"). Each
+scan chain now ends on the clock group nearest its scan-out port
+(`scan_out[1]` at +316.1 ps by the placement estimate, -173.1 ps at
+sign-off before); a register far from its leaf buffer moves to a nearer leaf
+of the same clock (the register behind the 96.3 ps clock pin was 89 um from
+its leaf); and synthesis keeps the window broadcast's start registers, which
+it had merged so that one register drove `win_start` of all eight
+partitions across the row. The top also repairs slew on its global routes
+(205 violations on the routes to 15 in the trial). None of these is routed
+and signed off yet. The figures come from the runs recorded in
 [runs/](runs/index.rst), each on the commit that the run names.
 
 | Target | Specification | Measured | Run, commit |
@@ -67,7 +79,7 @@ partition's views and the new grid"). The figures come from the runs recorded in
 | Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
 | Top setup at SS, routed, derated | 0 | -22.2 ps on 395 of 22,203 endpoints (south inputs), and -173.1 ps on `scan_out[1]` (chain end far from its port); -14.4 ps on the fifth partition's views | top on the sixth partition's views and the new grid, sign-off checks without drc, 94525f6 |
 | Top hold, every mode and corner | 0 | -5.5 ps at SS (202 endpoints), -24.6 ps at FF (427); -14.2 ps and -17.9 ps on the fifth partition's views | the same run |
-| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | port skew passes; pin slew 96.3 ps at TT on 2 of 9,954 pins in the west column (passed on the fifth partition's views) | the same run |
+| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | port skew passes; pin slew 96.3 ps at TT on 2 of 9,954 pins in the north strip (passed on the fifth partition's views) | the same run |
 | Top IR drop | at most 1.6% | 1.01% (VDD, 7.05 mV), 0.99% (VSS, 6.90 mV) on the new grid with each partition drawing 75.65 mW (3.90% and 4.14% on the old grid at 73.21 mW) | `signoff run signoff/sve_top.toml --only power,ir,levels` on the top of the sixth partition's views, 9338a06 |
 | Top slew at SS | at most 90 ps | 76 pins over, worst 345 ps (88 on the fifth partition's views) | the same run |
 | Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 22 passes, 546.6 mm | top on the sixth partition's views and the new grid, 7f50d56 |
