@@ -281,7 +281,10 @@ Findings from layout
        A buffer ECO against sign-off's parasitics (run record "sve_port,
        buffer ECO after routing") repairs them in its own view, but its
        detailed routing had not converged after seven passes (9,689
-       violations). Open
+       violations). Seventh build, placed at a density of 0.55: 55
+       violations on the global routes against 181, but setup -313.7 ps
+       against -181.1 ps, not routed (run record "sve_port, seventh build:
+       placement density and repairs on the global routes"). Open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.
@@ -298,8 +301,11 @@ Findings from layout
      - Fifth build's sign-off run: 0.39% (VDD) and 0.42% (VSS). Sixth
        build, clock buffers moved off shared rails: 0.444% and 0.40%, open
        on VDD; its worst point is again a pair of leaf buffers on one rail,
-       which the legalizer put back together after the spreading. The buffer
-       ECO moves such pairs apart once more (36 buffers), not yet measured
+       which the legalizer put back together after the spreading. Pairs are
+       now moved in rounds, on and back in turn (42 to 4 on the sixth build's
+       global routes), once more after global routing; the sixth build was
+       routed again that way (run record "sve_port, sixth build routed again
+       from its global routes"), not yet measured. Open
    * - L10
      - Moderate. Clock trunks left their layers: 290 of 1,445 in the
        partition, 109 of 1,358 at the top.
@@ -378,5 +384,17 @@ Findings from layout
      - The broadcast's registers are kept through synthesis
        (``flow/scripts/synth_keep.tcl``), so that placement can stand each
        stage along the row as the design has it.
-     - Run record "sve_top tree and global-route trials": synthesis of the
-       top, 20,750 cells. Not yet placed. Open
+     - Run record "sve_top tree and global-route trials": in a top built
+       from synthesis with the fix, each partition's delay stages stand
+       above their partition, and ``win_start`` is off the list of worst
+       paths on the global routes. Not yet routed. Open
+   * - L18
+     - Moderate. On the same global routes the worst setup is the core
+       reset into the south rows' ``desc_credit`` registers at both ends of
+       the row (-126.9 ps at port 7, -118.2 ps at port 0 at WC): the core
+       reset is one register for the whole row, a synchronous reset that
+       crosses up to 450 um in one cycle.
+     - Not fixed. The register could stand at the row's middle, or the
+       reset could be staged per partition like the window broadcast (an
+       RTL change, for which this is the reason).
+     - Run record "sve_top tree and global-route trials". Open

@@ -1,5 +1,5 @@
 sve_top tree and global-route trials: scan chain ends, leaf reach, the window broadcast
-======================================================================================
+=======================================================================================
 
 Three of the top's open classes were taken to their causes on a copy of the
 top's placement (the top routed on the sixth partition's views, run record
@@ -28,7 +28,7 @@ every chain of the top now ends on a north-strip register, and
 On the partition's tree the four chains end 2.7 to 30.3 um from their ports.
 
 Clock-pin slew in the north strip (pending row ``sve_top:clocks:slew/*``)
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 Cause: sign-off read 96.3 ps at TT on
 ``u_window_broadcast.win_number[103]$_DFF_P_/CLK``. The register sits
@@ -47,7 +47,7 @@ the south hold ECO is as without the step (hold +3.2 ps at FF and +9.6 ps
 at SS, setup +2.0 ps at SS, 1,032 endpoints).
 
 The window broadcast driven from one register (pending rows on setup and slew)
------------------------------------------------------------------------------
+------------------------------------------------------------------------------
 
 Slew repair on the global routes (``post_global_route.tcl``, one round, on
 the tree trial above) took the top's slew and capacitance violations on the
@@ -72,3 +72,51 @@ Neither is judged yet on a placed top: that needs the top built again from
 synthesis, which waits for the partition's next views.
 
 Not run: routing and sign-off of any of these trials.
+
+A top build from synthesis with these fixes
+-------------------------------------------
+
+The top was then built from synthesis with all of the above (flow files of
+b57cdc1, the sixth partition's views, LEF and GDS, 6 threads, in a build
+folder of its own). Its stage figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 20,742 cells, 9,982 flops
+   * - Placement
+     - WNS -53 ps, TNS -105 ps at WC by the placement estimate
+   * - Tree
+     - 36 registers moved to a nearer leaf (9 left over 40 um, worst
+       41.6 um); every chain reordered; trunk spread 35.2 ps over the taps
+       and partitions; after the south ECO, hold +3.5 ps at FF and +8.9 ps
+       at SS, setup +3.8 ps at SS on the 1,032 south endpoints
+   * - Global routing
+     - 0 overflow, 11.8%, 626.2 mm; slew and capacitance violations on the
+       routes 212 before the repair round and 23 after
+   * - The probe of the global routes
+     - setup -126.9 ps at WC (TNS -19.7 ns), hold -8.4 ps at BC, 23 slew
+       violations (the sixth top's global routes: -297.8 ps, 192)
+   * - Detailed routing
+     - 17,758 violations after the first pass, 64 from the fifth pass on,
+       27 during the thirteenth; then the process was killed by the
+       kernel's out-of-memory handler at 35.7 GB, beside the partition's
+       detailed routing (12 GB). No routed result
+
+The broadcast's start registers now stand along the row: each partition's
+delay stages within 10 um of one another above their partition
+(``gen_start[0]`` at x 108 to 114 um, ``gen_start[5]`` at 694 um,
+``start_chain[7]`` at 885 um), and ``win_start`` is off the list of worst
+paths; so are the scan-out ports. The worst setup on the global routes is
+now ``core_reset_n`` into each south row's ``desc_credit`` register at the
+far ends of the row (-126.9 ps at port 7, -118.2 ps at port 0): the core
+reset is one register for the whole row by design (``sve_top``, "Register
+the core reset once more for the partitions"), a synchronous reset that
+crosses up to 450 um in one cycle. The repair after routing swaps
+flavours on such paths; whether that closes them is not yet known.
+
+The top's detailed routing needs the machine's memory to itself: its
+stubborn-tile passes grew from 10 to 36 GB at 6 threads.
