@@ -284,7 +284,10 @@ Findings from layout
        violations). Seventh build, placed at a density of 0.55: 55
        violations on the global routes against 181, but setup -313.7 ps
        against -181.1 ps, not routed (run record "sve_port, seventh build:
-       placement density and repairs on the global routes"). Open
+       placement density and repairs on the global routes"). The sixth
+       build routed again after a repair stage on its global routes: 350
+       pins in the flow's extraction against 184 (run record "sve_port,
+       sixth build routed again from its global routes"). Open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.

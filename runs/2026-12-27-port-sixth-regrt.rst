@@ -54,4 +54,36 @@ in the context array lengthens other nets' routes.
 Detailed routing and after
 --------------------------
 
-Started from the round's database at 8 threads; see below for its figures.
+Detailed routing from the round's database, 8 threads: 47,344 violations
+after the first pass, 0 after the last, 627.5 mm, 100 minutes beside the
+top's routing. The repair after routing (``post_route_eco.tcl``, in the
+flow's own extraction, which matched sign-off's figures on the sixth build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After routing, the flow's extraction
+     - Sixth build
+     - Sixth build routed again
+   * - setup at SS before the flavour swaps
+     - -208.4 ps
+     - -146.3 ps
+   * - setup at SS after them
+     - -34.2 ps (1,033 cells to SLVT)
+     - -14.6 ps (997 cells to SLVT)
+   * - hold
+     - -4.7 ps
+     - -16.4 ps
+   * - slew violations
+     - 184
+     - 350
+
+Setup gained about 20 ps and slew lost: the repairs on the global routes
+added buffers in the context array, and detailed routing detoured more nets
+there. Hold lost 12 ps, from the clock buffers moved apart after the tree's
+hold repair. The VDD drop, which the spreading was for, is not measured:
+finishing, the flavour swaps against sign-off's parasitics, the views and a
+sign-off run were queued behind routing and had not ended when this record
+was written. The build is not taken into the flow's partition folder.
+
+Not run: sign-off, the project's layout checks.

@@ -406,3 +406,25 @@ Overflow and DRC counts come from global and detailed routing.
      - not run
      - 11,551 um2 (tree)
      - 2026-12-27-port-seventh-build
+   * - Sixth build routed again from its global routes, after the repair stage
+     - sve_port
+     - 744074c
+     - routed, the flow's repair after routing
+     - -14.6 ps (flow's extraction)
+     - not read
+     - -16.4 ps (flow's extraction)
+     - 0, 42.1% (stage's own global routing)
+     - 0 after the last pass, 627.5 mm; DRC not run
+     - not read
+     - 2026-12-27-port-sixth-regrt
+   * - Top from synthesis with the tree-stage fixes
+     - sve_top
+     - b57cdc1
+     - global routes; detailed routing killed for memory
+     - -126.9 ps (global routes)
+     - -19.7 ns (global routes)
+     - -8.4 ps (global routes)
+     - 0, 626.2 mm
+     - 27 in the thirteenth pass, not finished
+     - 7,493 um2 (tree)
+     - 2026-12-27-top-tree-trials
