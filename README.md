@@ -38,6 +38,16 @@ database against sign-off's own parasitics (`PORT_ECO_ROUTE=1`), repairs
 slew, setup and hold in its own view, but its detailed routing had not
 converged after seven passes (9,689 violations), so it is off by default and
 has no routed result (run record "sve_port, buffer ECO after routing").
+Two further attempts are not signed off either. Placed at a density of
+0.55, the context array spread to the macro columns and the slew
+violations on the global routes fell from 181 to 55, but setup on them went
+from -181.1 to -313.7 ps, so the density stays at 0.62 (run record
+"sve_port, seventh build"). The sixth build routed again after a new repair
+stage on its global routes, with the clock buffers moved off shared rails in
+rounds for the VDD drop, reads setup -14.6 ps, hold -16.4 ps and 350 slew
+pins in the flow's extraction, against -34.2 ps, -4.7 ps and 184 (run record
+"sve_port, sixth build routed again from its global routes"). The sixth
+build stays the partition's build, and the table's figures are its own.
 
 The top has its own clock trunk. It was built again on the sixth
 partition's views with a grid sized for the partitions' current (M7 straps
@@ -106,7 +116,9 @@ at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
 the partition's setup (-34.2 ps in the sixth build), slew (184 pins at SS)
 and VDD drop (0.444%); the top's south inputs, scan-out path, slew,
-clock-pin slew and level check. Open among the project's own checks: the partition's clock-path slew
+clock-pin slew and level check. Found on the top's global routes and not yet
+fixed: the core reset is one register for the whole row, and its path into
+the south rows at both ends reads -126.9 ps at WC (design review L18). Open among the project's own checks: the partition's clock-path slew
 on the root's first branches, its clock insertion against the plan's budget,
 the clock trunks that leave their layers, and flat timing, last measured on
 an older top. The hand-off views are built by `make handoff` but not yet
