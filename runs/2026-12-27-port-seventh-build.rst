@@ -21,8 +21,9 @@ Placement and tree
 ------------------
 
 Placement: WNS +49 ps at WC by the placement estimate (sixth: +52 ps), cell
-area 9,540 um2. The picture shows the array reaching the macro columns on
-the east side. The tree stage: 1,347 gates and clones and 1,081 enable
+area 9,540 um2. The picture (``runs/pictures/sve_port_seventh_3_place.png``,
+written by ``flow/scripts/save_picture.py``) shows the array reaching the
+macro columns on the east side. The tree stage: 1,347 gates and clones and 1,081 enable
 branches (sixth: 1,318 and 996), WNS +8 ps and hold +10 ps by the placement
 estimate (sixth: -8 ps and +9 ps), 68,157 cells.
 
