@@ -401,3 +401,15 @@ Findings from layout
        reset could be staged per partition like the window broadcast (an
        RTL change, for which this is the reason).
      - Run record "sve_top tree and global-route trials". Open
+   * - L19
+     - Minor. The top's floorplan check (``make top-check``) still wanted
+       every scan port on the east edge, the pin plan before L1, and
+       failed on the placed top (``scan_in[0]`` to ``scan_in[5]`` and more
+       on the north edge); CI runs the partition's check, not the top's, so
+       the miss went unseen.
+     - The rule follows the plan (Scan): the ends of chain p on the north
+       edge, those of chain 8 on the west edge, ``scan_en`` and
+       ``test_mode`` on the east edge.
+     - ``make top-check`` passes on the top placed with this session's
+       fixes; ``make top-check-fails`` moves ``scan_in[0]`` to the east
+       edge and sees the check fail

@@ -36,7 +36,7 @@ picture = $(call fresh,$(FLOW_BUILD)/$(1)_$(2).png,$(call results,$(1))/$(2).odb
 	openroad -python -exit flow/scripts/save_picture.py $(call results,$(1))/$(2).odb $(FLOW_BUILD)/$(1)_$(2).png
 
 .PHONY: tech port-synth port-floorplan port-place port-cts port-route port-final port-eco-signoff port-views port-views-placed port-check port-check-fails
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check top-check-fails
 
 # Technology
 tech: $(SVE_TECH)/derate.tcl
@@ -174,6 +174,15 @@ top-final: top-route
 top-bumps: top-final
 	openroad -python -exit flow/scripts/bump_sources.py $(call results,sve_top)/6_final.odb signoff/sve_top.bumps.toml
 
+top_check = openroad -python -exit scripts/check_floorplan.py --level top --settings flow/sve_top/config.mk
+
 top-check: top-place
-	openroad -python -exit scripts/check_floorplan.py --level top --settings flow/sve_top/config.mk \
-		--placed $(call results,sve_top)/3_place.odb
+	$(top_check) --placed $(call results,sve_top)/3_place.odb
+
+# Plant scan_in[0] on the east edge, and expect the check to fail
+top-check-fails: top-place
+	mkdir -p $(FLOW_BUILD)/check_fault
+	openroad -python -exit flow/scripts/plant_pin_fault.py $(call results,sve_top)/3_place.odb $(FLOW_BUILD)/check_fault/top_3_place.odb
+	! $(top_check) --placed $(FLOW_BUILD)/check_fault/top_3_place.odb > $(FLOW_BUILD)/check_fault/top_check.log 2>&1
+	grep -q "MISS.*pins on their edges.*scan_in\[0\] on east" $(FLOW_BUILD)/check_fault/top_check.log
+	@echo "top-check-fails: the check failed on the planted fault, as it must"

@@ -304,9 +304,12 @@ def check_top(check, block, target):
             continue
         name = bterm.getName()
         edge, _ = pin_edge(block, bterm)
+        # The plan (Scan): the ends of chain p on the north edge above
+        # partition p, those of chain 8 on the west edge beside the ring
+        # ports, scan_en and test_mode on the east edge
         want = ("south" if name.startswith("desc_") else
-                "west" if name.startswith("ring_") else
-                "east" if name.startswith("scan_") or name == "test_mode" else "north")
+                "west" if name.startswith("ring_") or name in ("scan_in[8]", "scan_out[8]") else
+                "east" if name in ("scan_en", "test_mode") else "north")
         if edge != want:
             wrong.append(f"{name} on {edge}")
     check.item(not wrong, "pins on their edges" + (f": {wrong[:6]}" if wrong else ""))
