@@ -111,7 +111,7 @@ and signed off yet. The figures come from the runs recorded in
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
 partition's equivalence, RTL comparison, gate-level bench, power and clock
-pin slew, the top's clocks, the floorplan and scan check, `signoff --early`
+pin slew, the top's clocks, the floorplan and scan check at both levels (the top's pin rule now follows the plan's scan pins, design review L19), `signoff --early`
 at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
 the partition's setup (-34.2 ps in the sixth build), slew (184 pins at SS)
