@@ -308,7 +308,8 @@ Findings from layout
        now moved in rounds, on and back in turn (42 to 4 on the sixth build's
        global routes), once more after global routing; the sixth build was
        routed again that way (run record "sve_port, sixth build routed again
-       from its global routes"), not yet measured. Open
+       from its global routes"): VDD 0.399% and VSS 0.379% at sign-off, but
+       that build loses slew and hold. Open
    * - L10
      - Moderate. Clock trunks left their layers: 290 of 1,445 in the
        partition, 109 of 1,358 at the top.

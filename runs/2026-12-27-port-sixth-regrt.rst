@@ -81,9 +81,25 @@ flow's own extraction, which matched sign-off's figures on the sixth build):
 Setup gained about 20 ps and slew lost: the repairs on the global routes
 added buffers in the context array, and detailed routing detoured more nets
 there. Hold lost 12 ps, from the clock buffers moved apart after the tree's
-hold repair. The VDD drop, which the spreading was for, is not measured:
-finishing, the flavour swaps against sign-off's parasitics, the views and a
-sign-off run were queued behind routing and had not ended when this record
-was written. The build is not taken into the flow's partition folder.
+hold repair.
 
-Not run: sign-off, the project's layout checks.
+The static drop, which the spreading was for, passes on the finished
+database (``signoff run --only power,ir`` on this build's files, not the
+flow's partition folder, 38 minutes)::
+
+    PASS  power        3 of 3 items passed, 1150 s
+    PASS  ir           2 of 2 items passed, 1391 s
+    drop/VDD pass 0.39857 % (at most 0.4), 2.79 mV at clkbuf_leaf_64_core_clk_root (40.446, 112.59)
+    drop/VSS pass 0.37914 % (at most 0.4), 2.65 mV at clkbuf_5_1__f_core_clk_root (56.16, 63.18)
+    figures: power_mw=75.758
+
+against 0.444% and 0.40% in the sixth build, with the worst points no
+longer under a pair of buffers on one rail; the margin on VDD is 0.0014
+points. The flavour swaps against sign-off's parasitics then read setup
+-14.6 ps and hold -19.6 ps on entry, swapped one cell, and reported
+-1,024.0 ps after it, a figure that no path explains yet (a swap on the
+previous top had shown the same kind of jump); it is not taken as a result.
+
+The build is not taken into the flow's partition folder: it closes the
+drop but doubles the slew misses and fails hold. Not run: the rest of
+sign-off and the project's layout checks.

@@ -45,9 +45,11 @@ from -181.1 to -313.7 ps, so the density stays at 0.62 (run record
 "sve_port, seventh build"). The sixth build routed again after a new repair
 stage on its global routes, with the clock buffers moved off shared rails in
 rounds for the VDD drop, reads setup -14.6 ps, hold -16.4 ps and 350 slew
-pins in the flow's extraction, against -34.2 ps, -4.7 ps and 184 (run record
-"sve_port, sixth build routed again from its global routes"). The sixth
-build stays the partition's build, and the table's figures are its own.
+pins in the flow's extraction, against -34.2 ps, -4.7 ps and 184, and its
+static drop passes at sign-off (VDD 0.399%, VSS 0.379%, power and ir run
+alone; run record "sve_port, sixth build routed again from its global
+routes"). The sixth build stays the partition's build, and the table's
+figures are its own.
 
 The top has its own clock trunk. It was built again on the sixth
 partition's views with a grid sized for the partitions' current (M7 straps
