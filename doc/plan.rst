@@ -717,7 +717,9 @@ Resets
 
 Each reset is synchronized in its own domain by a two-stage synchronizer and
 reaches the partitions through one more register in the top and one at the
-partition edge. The minimum core reset covers the synchronizer, both edge
+partition edge. For the core reset that register in the top is one per
+partition, beside the partition and its south stage, and one for the top's
+own logic; all of them load the synchronizer's output in the same cycle. The minimum core reset covers the synchronizer, both edge
 registers and the longest pipeline that the reset clears with margin, and
 the ring reset covers its synchronizer and the station's registers.
 

@@ -14,3 +14,17 @@
 # (sve_window_broadcast$sve_top.u_window_broadcast).
 yosys proc
 yosys setattr -set keep 1 {sve_window_broadcast*/t:$dff} {sve_window_broadcast*/t:$sdff} {sve_window_broadcast*/t:$adff}
+
+# Keep the core reset's registers apart
+# The top registers the synchronized core reset once for the ring station,
+# the window broadcast and the record merge (core_reset_n), once for the
+# west column's configuration master and window sequencer (cfg_reset_q), and
+# once per partition (gen_port[p].port_reset_q; design review, layout
+# finding L18). The registers load the same value, and the optimizer would
+# merge them back into one register whose paths to the row's ends and to the
+# west column missed setup.
+# Each selection is the registers' wire, the cells on it, and of those the
+# flip-flops.
+yosys setattr -set keep 1 sve_top/w:*reset_q %ci1 {sve_top/t:$dff} %i
+yosys setattr -set keep 1 sve_top/w:core_reset_n %ci1 {sve_top/t:$dff} %i
+yosys select -assert-count 10 {sve_top/a:keep} {sve_top/t:$dff} %i

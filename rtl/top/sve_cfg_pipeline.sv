@@ -4,7 +4,9 @@ module sve_cfg_pipeline
   import sve_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
+  // The core reset, one copy per partition, equal in every cycle: the
+  // registers at partition p take copy p, so that no copy crosses the row
+  input  logic [PORTS-1:0]       rst_n,
 
   // request from the master
   input  logic                   issue_valid,
@@ -40,14 +42,31 @@ module sve_cfg_pipeline
   // Carry the request east, one partition per cycle. Partition 0 stands
   // next to the master and takes the held fields directly.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-      cfg_valid <= '0;
+    if (!rst_n[0]) begin
+      stage_valid[0] <= 1'b0;
+      cfg_valid[0] <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[PORTS-3:0], issue_valid};
+      stage_valid[0] <= issue_valid;
       cfg_valid[0] <= issue_valid && (issue_port == 3'd0);
-      for (int p = 1; p < PORTS; p++) begin
+    end
+  end
+
+  for (genvar p = 1; p < PORTS; p++) begin : gen_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n[p]) begin
+        cfg_valid[p] <= 1'b0;
+      end else begin
         cfg_valid[p] <= stage_valid[p-1] && (stage_port[p-1] == 3'(p));
+      end
+    end
+
+    if (p < PORTS - 1) begin : gen_stage
+      always_ff @(posedge clk) begin
+        if (!rst_n[p]) begin
+          stage_valid[p] <= 1'b0;
+        end else begin
+          stage_valid[p] <= stage_valid[p-1];
+        end
       end
     end
   end
@@ -67,11 +86,17 @@ module sve_cfg_pipeline
 
   // OR the responses west, one partition per cycle. A partition drives
   // rdata 0 without ack, so the chain needs no select.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chain_ack <= '0;
-    end else begin
-      chain_ack <= cfg_ack | {1'b0, chain_ack[PORTS-1:1]};
+  logic [PORTS-1:0] chain_ack_next;
+
+  assign chain_ack_next = cfg_ack | {1'b0, chain_ack[PORTS-1:1]};
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_ack
+    always_ff @(posedge clk) begin
+      if (!rst_n[p]) begin
+        chain_ack[p] <= 1'b0;
+      end else begin
+        chain_ack[p] <= chain_ack_next[p];
+      end
     end
   end
 

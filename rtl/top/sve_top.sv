@@ -84,9 +84,24 @@ module sve_top
     .sync_rst_n  (core_reset_sync_n)
   );
 
-  // Register the core reset once more for the partitions
+  // Register the core reset once more. Every register below loads the
+  // synchronized reset in the same cycle, so the reset reaches every block
+  // on the same edge as from one register; each copy can stand next to what
+  // it resets, where one register for the whole row missed setup at the
+  // row's ends and in the west column (design review, layout finding L18).
+  // core_reset_n serves the ring station, the window broadcast and the
+  // record merge, cfg_reset_q the configuration master and the window
+  // sequencer in the west column, and gen_port[p].port_reset_q partition p,
+  // its south stage and the configuration pipeline's registers at it.
+  logic                          cfg_reset_q;
+  logic [PORTS-1:0]              port_reset_n;
+
   always_ff @(posedge core_clk) begin
     core_reset_n <= core_reset_sync_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    cfg_reset_q <= core_reset_sync_n;
   end
 
   sve_reset_sync u_ring_reset_sync (
@@ -117,7 +132,7 @@ module sve_top
   // Configuration bus
   sve_cfg_master u_cfg_master (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (cfg_reset_q),
     .scan_en        (scan_en),
     .req            (req),
     .req_command    (req_command),
@@ -140,7 +155,7 @@ module sve_top
 
   sve_cfg_pipeline u_cfg_pipeline (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (port_reset_n),
     .issue_valid    (issue_valid),
     .issue_port     (issue_port),
     .request_write  (request_write),
@@ -161,7 +176,7 @@ module sve_top
   // Window sequencer
   sve_window_sequencer u_window_sequencer (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (cfg_reset_q),
     .window_write  (window_write),
     .window_wdata  (request_wdata[31:0]),
     .window_length (window_length),
@@ -196,9 +211,18 @@ module sve_top
 
   // Partitions and south registers
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
+    // The core reset's register for this partition (see above)
+    logic port_reset_q;
+
+    always_ff @(posedge core_clk) begin
+      port_reset_q <= core_reset_sync_n;
+    end
+
+    assign port_reset_n[p] = port_reset_q;
+
     sve_south_stage u_south (
       .clk              (core_clk),
-      .rst_n            (core_reset_n),
+      .rst_n            (port_reset_q),
       .desc_valid       (desc_valid[p]),
       .desc_data        (desc_data[DESC_WIDTH*p +: DESC_WIDTH]),
       .desc_credit      (desc_credit[p]),
@@ -209,7 +233,7 @@ module sve_top
 
     sve_port u_port (
       .core_clk    (core_clk),
-      .core_rst_n  (core_reset_n),
+      .core_rst_n  (port_reset_q),
       .desc_valid  (port_desc_valid[p]),
       .desc_data   (port_desc_data[p]),
       .desc_credit (port_desc_credit[p]),
