@@ -115,3 +115,57 @@ reroute.
 
 Not run: sign-off on any result of this stage, and the project's layout
 checks.
+
+Third attempt: untouched wires kept, on the build routed again
+--------------------------------------------------------------
+
+The stage was changed to take off only the wires of nets whose cells were
+added, resized or moved, and to take off a net's wires and route again
+where the router stops on a pin without an access point (DRT-1231), at most
+three times (``SVE_ECO_UNROUTE=changed``, now the default; ``all`` is the
+run above). It ran on a copy of the sixth build routed again (run record
+"sve_port, sixth build routed again"), against sign-off's SS and FF
+parasitics of that database from its whole sign-off run, at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - in
+     - setup -14.6 ps, hold -19.6 ps, 350 slew pins (sign-off: -14.6 ps,
+       -15.2 ps at FF, 350)
+   * - ``repair_design``
+     - 287 slew violations found, 240 buffers in 283 nets, 44 resized
+   * - ``repair_timing -setup``
+     - 5 endpoints, 8 cells resized (4 up, 4 flavours)
+   * - ``repair_timing -hold``
+     - 94 endpoints, 104 hold buffers
+   * - after the repairs, the stage's own view
+     - setup +5.5 ps, hold +5.0 ps, 140 slew pins on nets whose parasitics
+       predate the repair (no measurement)
+   * - legalization, wires taken off
+     - 396 cells new, resized or moved; 389 of 733 nets to route again
+   * - pin access
+     - about 20 minutes, no pin without an access point
+
+Detailed routing still routed the whole block in its first pass, now
+against the kept wires: 75,668 violations after pass 0 (the build's own
+routing had 47,344 there), mostly shorts (7,574 on M2, 12,723 on M3, 4,405
+on M4), end-of-line keep-outs (6,195, 8,301 and 10,432 on M2 to M4) and
+cut spacing on V3 and V4 (4,054 and 2,025). Pass 1 stood at 63,714 at 40%
+after 7 minutes. The run was stopped there, since it was converging no
+faster than the run that took every wire off.
+
+Outcome: three stages that add cells after routing have now been tried on
+the partition (every wire taken off; the wires of untouched nets kept, first
+on the sixth build, where it stopped on DRT-1231, and now with that
+handled). None gave a routed database: the router, once it is given a
+routed block with any change, routes every net again and does so far
+worse than from a clean start. The partition's slew therefore stays open
+(signoff/pending), with the sixth build's 184 pins at SS as its best
+figure. What limits it is wire-bound nets in the context array, which only
+a change before routing (placement of the array's gates and enables) or a
+router that keeps untouched wires would mend. The stage stays off by
+default (``PORT_ECO_ROUTE=0``).
+

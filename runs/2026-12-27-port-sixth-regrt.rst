@@ -100,6 +100,36 @@ points. The flavour swaps against sign-off's parasitics then read setup
 -1,024.0 ps after it, a figure that no path explains yet (a swap on the
 previous top had shown the same kind of jump); it is not taken as a result.
 
+The -1,024.0 ps comes from ``worst_slack -max`` in the stage's own report
+after the swap. In the same session ``report_checks`` on the same database
+lists the worst path at -14.60 ps (``eco_out.rpt.setup``; the TNS figure
+also jumped, from -29.2 ps to -9,274.5 ps). One swap cannot move 9 ns of
+TNS, so the jump is taken as the timer's incremental update after a master
+swap on a net annotated from a SPEF file, not as a path. The cause was not
+isolated. The whole sign-off run below reads -14.6 ps on the same database.
+
+Whole sign-off run
+------------------
+
+``signoff run`` on this build's files (a copy of the partition's
+configuration with its [files] on this build, not committed; 6 jobs,
+44 minutes)::
+
+    FAIL  electrical   7 of 13 items passed, 547 s
+            fail slew/func/SS: 350 pins over; worst wire31836/A 0.4066 ns (at most 0.09), wire31878/A 0.3995 ns (at most 0.09)
+    FAIL  slack        33 of 36 items passed, 553 s
+            fail setup/func/SS: -0.014601 ns (at least 0), u_pipe/ctx_wr_service[3]$_DFF_P_/QN to u_context/g_service[55].u_gate/u_icg_clone19/ENA; 2 of 30078 endpoints miss, by 0.02919 ns in all
+            fail hold/func/FF: -0.015217 ns (at least 0), u_context/g_service[61].last_refill_q[1]$_DFF_P_/QN to u_context/g_service[17].last_refill_q[1]$_DFF_P_/SI; 11 of 30078 endpoints miss, by 0.06536 ns in all
+    PASS  ir           2 of 2 items passed, 2199 s
+    FAIL  drc          3 of 4 items passed, 2652 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (67.67, 111.95) in sve_port; stock blocks have none
+
+The other checks pass as in the sixth build (clocks, power, routing, lvs,
+equiv, gatesim, mutants among them). The hold misses are scan links,
+register to register with no cell between (``QN`` to ``SI``), so no flavour
+swap can mend them; they need a delay cell, that is, routing again.
+
 The build is not taken into the flow's partition folder: it closes the
-drop but doubles the slew misses and fails hold. Not run: the rest of
-sign-off and the project's layout checks.
+drop but doubles the slew misses, fails hold on 11 scan links and has a
+V1 spacing marker that the sixth build does not have. Not run: the
+project's layout checks.

@@ -155,21 +155,51 @@ utl::info FLW 974 "eco_route_stage: $changed cells new, resized or moved; $unrou
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
-# Detailed routing from the guides, every signal wire taken off
-# Detailed routing routes every net again in its first pass whether or not
-# its wires are kept, and with the wires kept, pin access found no access
-# point on a pin of a net that no repair had touched (DRT-1231 on a scan
-# flop's SE, 11 minutes into the first pass). Every signal net's wires are
-# therefore taken off, and the guides, those of untouched nets unchanged,
-# lead the router.
-set all_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    lappend all_nets $net
+# Detailed routing
+# SVE_ECO_UNROUTE says which wires come off before detailed routing:
+# - changed: only those of the nets above; every other wire stays. Where
+#   detailed routing stops on a pin without an access point (DRT-1231), the
+#   wires of that pin's net come off as well and routing starts again, up to
+#   SVE_ECO_ACCESS_RETRIES times. On the sixth build a first run that kept
+#   every untouched wire stopped so on a scan flop's SE.
+# - all: every signal net's wires come off and the guides lead the router.
+#   On the sixth build that run had not converged after eight passes (9,689
+#   violations after pass 6 against 193 in the build's own routing; run
+#   record "sve_port, buffer ECO after routing").
+# The router's own arguments are the flow's (detail_route.tcl passes none on
+# this platform), with its report every five passes, so that where the
+# violations lie can be read while it runs.
+set unroute_mode [expr {[info exists ::env(SVE_ECO_UNROUTE)] ? $::env(SVE_ECO_UNROUTE) : "changed"}]
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter 64 -verbose 1]
+if {$unroute_mode eq "all"} {
+  set all_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      lappend all_nets $net
+    }
   }
+  utl::info FLW 975 "eco_route_stage: wires taken off [sve_eco_unroute $all_nets] more nets"
+  detailed_route {*}$drt_args
+} elseif {$unroute_mode eq "changed"} {
+  set retries [expr {[info exists ::env(SVE_ECO_ACCESS_RETRIES)] ? $::env(SVE_ECO_ACCESS_RETRIES) : 3}]
+  set attempt 0
+  while {[catch {detailed_route {*}$drt_args} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || $attempt >= $retries} {
+      utl::error FLW 976 "eco_route_stage: detailed routing stopped: $message"
+    }
+    incr attempt
+    set pin [string map {\\ {}} $pin]
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 977 "eco_route_stage: no net found on $pin, where routing stopped: $message"
+    }
+    set net [$iterm getNet]
+    utl::info FLW 979 "eco_route_stage: $pin has no access point; wires of [$net getName] taken off ([sve_eco_unroute [list $net]]), routing again (attempt $attempt)"
+  }
+} else {
+  utl::error FLW 980 "eco_route_stage: SVE_ECO_UNROUTE is '$unroute_mode', not changed or all"
 }
-utl::info FLW 975 "eco_route_stage: wires taken off [sve_eco_unroute $all_nets] more nets"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 if {![design_is_routed]} {
   utl::error FLW 978 "eco_route_stage: nets are left unrouted"
