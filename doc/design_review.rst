@@ -398,10 +398,21 @@ Findings from layout
        the row (-126.9 ps at port 7, -118.2 ps at port 0 at WC): the core
        reset is one register for the whole row, a synchronous reset that
        crosses up to 450 um in one cycle.
-     - Not fixed. The register could stand at the row's middle, or the
-       reset could be staged per partition like the window broadcast (an
-       RTL change, for which this is the reason).
-     - Run record "sve_top tree and global-route trials". Open
+     - The core reset is registered once per partition
+       (``gen_port[p].port_reset_q``: the partition, its south stage and the
+       configuration pipeline's registers at it, the pipeline taking one
+       reset per partition), once for the west column's configuration
+       master and window sequencer (``cfg_reset_q``), and once for the ring
+       station, the broadcast and the merge (``core_reset_n``). All load the
+       synchronized reset in the same cycle; synthesis keeps them apart
+       (``flow/scripts/synth_keep.tcl``, which asserts their count).
+     - The top's bench passes 16 of 16 on the changed RTL, coverage 7 of 7
+       and mutants 2 of 2 (``signoff run --only``). Run record "sve_top,
+       core reset copies": on the global routes of a top with the
+       per-partition copies only, no reset path was left into the south
+       stages and the worst was the mid-row register into the west column
+       (-77.4 ps); the figures of the build with all copies are in that
+       record. Open until a routed top is signed off
    * - L19
      - Minor. The top's floorplan check (``make top-check``) still wanted
        every scan port on the east edge, the pin plan before L1, and

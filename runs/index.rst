@@ -428,3 +428,47 @@ Overflow and DRC counts come from global and detailed routing.
      - 27 in the thirteenth pass, not finished
      - 7,493 um2 (tree)
      - 2026-12-27-top-tree-trials
+   * - Sixth build routed again, whole sign-off run
+     - sve_port
+     - 6fa6016
+     - sign-off
+     - -14.6 ps
+     - -29.2 ps
+     - -15.2 ps (FF, 11 scan links)
+     - not read
+     - 1 marker (V1.S.2)
+     - not read
+     - 2026-12-27-port-sixth-regrt
+   * - Route ECO keeping untouched wires, on the sixth build routed again
+     - sve_port
+     - 02d1b1d
+     - detailed routing, stopped in pass 1
+     - +5.5 ps (stage's own view before routing)
+     - not read
+     - +5.0 ps (stage's own view)
+     - not read
+     - 75,668 after pass 0
+     - not read
+     - 2026-12-27-port-route-eco
+   * - Top with one core reset register per partition
+     - sve_top
+     - not committed (first change)
+     - global routes
+     - -77.4 ps
+     - -29.0 ns
+     - -10.7 ps
+     - 0
+     - not run
+     - not read
+     - 2026-12-27-top-reset-copies
+   * - Top with the core reset copies of b97997e
+     - sve_top
+     - b97997e
+     - global routes
+     - -148.5 ps (a scan link); -25.9 ps on functional paths
+     - -14.5 ns
+     - -6.9 ps
+     - 0
+     - running
+     - 7,541 um2 (tree)
+     - 2026-12-27-top-reset-copies
