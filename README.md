@@ -46,10 +46,16 @@ from -181.1 to -313.7 ps, so the density stays at 0.62 (run record
 stage on its global routes, with the clock buffers moved off shared rails in
 rounds for the VDD drop, reads setup -14.6 ps, hold -16.4 ps and 350 slew
 pins in the flow's extraction, against -34.2 ps, -4.7 ps and 184, and its
-static drop passes at sign-off (VDD 0.399%, VSS 0.379%, power and ir run
-alone; run record "sve_port, sixth build routed again from its global
-routes"). The sixth build stays the partition's build, and the table's
-figures are its own.
+static drop passes at sign-off (VDD 0.399%, VSS 0.379%; run record
+"sve_port, sixth build routed again from its global routes"). Its whole
+sign-off run fails setup (-14.6 ps), hold (-15.2 ps at FF on 11 scan links,
+register to register), slew (350 pins) and DRC (one V1.S.2 marker). The
+buffer ECO after routing was tried a third time on it, now keeping the wires
+of untouched nets: its router again routed the whole block, 75,668
+violations after the first pass against 47,344 in the build's own routing,
+and it was stopped (run record "sve_port, buffer ECO after routing"). The
+sixth build stays the partition's build, and the table's figures are its
+own.
 
 The top has its own clock trunk. It was built again on the sixth
 partition's views with a grid sized for the partitions' current (M7 straps
@@ -72,8 +78,17 @@ of the same clock (the register behind the 96.3 ps clock pin was 89 um from
 its leaf); and synthesis keeps the window broadcast's start registers, which
 it had merged so that one register drove `win_start` of all eight
 partitions across the row. The top also repairs slew on its global routes
-(205 violations on the routes to 15 in the trial). None of these is routed
-and signed off yet. The figures come from the runs recorded in
+(205 violations on the routes to 15 in the trial). A top built from
+synthesis with these fixes showed on its global routes that the core reset
+was one register for the whole row (-126.9 ps into the south stages at both
+ends, design review L18). The core reset is now registered once per
+partition, once for the west column and once for the rest, all loading the
+synchronized reset in the same cycle (b97997e; the top's bench, coverage and
+mutants pass on it). On the global routes of the top rebuilt so, one reset
+path is left among the violations (-12.1 ps), the south inputs read
+-25.9 ps and hold -6.9 ps at BC (run record "sve_top, core reset copies").
+That top's detailed routing was under way at the time of writing; none of
+these fixes is signed off yet. The figures come from the runs recorded in
 [runs/](runs/index.rst), each on the commit that the run names.
 
 | Target | Specification | Measured | Run, commit |
@@ -118,9 +133,7 @@ at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
 the partition's setup (-34.2 ps in the sixth build), slew (184 pins at SS)
 and VDD drop (0.444%); the top's south inputs, scan-out path, slew,
-clock-pin slew and level check. Found on the top's global routes and not yet
-fixed: the core reset is one register for the whole row, and its path into
-the south rows at both ends reads -126.9 ps at WC (design review L18). Open among the project's own checks: the partition's clock-path slew
+clock-pin slew and level check. Open among the project's own checks: the partition's clock-path slew
 on the root's first branches, its clock insertion against the plan's budget,
 the clock trunks that leave their layers, and flat timing, last measured on
 an older top. The hand-off views are built by `make handoff` but not yet
