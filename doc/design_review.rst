@@ -367,8 +367,9 @@ Findings from layout
        repeaters, which the link search now follows (up to 64).
      - Run record "sve_top tree and global-route trials": at the tree stage
        every top chain ends on a north-strip register and ``scan_out[1]``
-       reads +316.1 ps by the placement estimate. Not yet routed or signed
-       off. Open
+       reads +316.1 ps by the placement estimate. Run record "sve_top, tenth
+       build": routed, output setup passes at sign-off (it was -173.1 ps).
+       Closed at the top's sign-off checks without drc
    * - L16
      - Minor. Sign-off read 96.3 ps of clock-pin slew at TT on
        ``u_window_broadcast.win_number[103]``, 89 um from the leaf buffer
@@ -377,8 +378,9 @@ Findings from layout
        nearest leaf of the same clock below the same gate, before the taps
        are balanced (``flow/scripts/leaf_reach.tcl``).
      - Run record "sve_top tree and global-route trials": 28 registers moved,
-       none left over 42.1 um from its leaf, the south window unchanged. Not
-       yet routed or signed off. Open
+       none left over 42.1 um from its leaf, the south window unchanged. Run
+       record "sve_top, tenth build": the clocks check passes at sign-off.
+       Closed at the top's sign-off checks without drc
    * - L17
      - Moderate. Synthesis merged the window broadcast's equivalent start
        registers, 8 kept of 36, so one register above port 0 drove
@@ -391,7 +393,10 @@ Findings from layout
      - Run record "sve_top tree and global-route trials": in a top built
        from synthesis with the fix, each partition's delay stages stand
        above their partition, and ``win_start`` is off the list of worst
-       paths on the global routes. Not yet routed. Open
+       paths on the global routes. Run record "sve_top, tenth build": no
+       ``win_start`` path among the misses at sign-off, and slew 7 pins at SS
+       (76 before), none on the broadcast. Closed at the top's sign-off
+       checks without drc
    * - L18
      - Moderate. On the same global routes the worst setup is the core
        reset into the south rows' ``desc_credit`` registers at both ends of
@@ -411,8 +416,10 @@ Findings from layout
        core reset copies": on the global routes of a top with the
        per-partition copies only, no reset path was left into the south
        stages and the worst was the mid-row register into the west column
-       (-77.4 ps); the figures of the build with all copies are in that
-       record. Open until a routed top is signed off
+       (-77.4 ps); with all copies one reset path was left on the global
+       routes (-12.1 ps into the merge). Run record "sve_top, tenth build":
+       no reset path among the misses at sign-off, whose setup misses are all
+       south inputs. Closed at the top's sign-off checks without drc
    * - L19
      - Minor. The top's floorplan check (``make top-check``) still wanted
        every scan port on the east edge, the pin plan before L1, and

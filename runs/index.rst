@@ -469,6 +469,17 @@ Overflow and DRC counts come from global and detailed routing.
      - -14.5 ns
      - -6.9 ps
      - 0
-     - running
+     - 0 after 23 passes, 548.5 mm
      - 7,541 um2 (tree)
      - 2026-12-27-top-reset-copies
+   * - Top, tenth build (L15 to L18 fixes), sign-off without drc
+     - sve_top
+     - b97997e
+     - sign-off
+     - -33.7 ps (south inputs)
+     - -21.55 ns
+     - -29.7 ps (FF); SS passes
+     - 0
+     - 0 routing violations; drc not run
+     - 7,633 um2
+     - 2026-12-27-top-tenth-build

@@ -87,8 +87,16 @@ synchronized reset in the same cycle (b97997e; the top's bench, coverage and
 mutants pass on it). On the global routes of the top rebuilt so, one reset
 path is left among the violations (-12.1 ps), the south inputs read
 -25.9 ps and hold -6.9 ps at BC (run record "sve_top, core reset copies").
-That top's detailed routing was under way at the time of writing; none of
-these fixes is signed off yet. The figures come from the runs recorded in
+That top, the tenth build, was routed (0 violations after 23 passes) and
+taken through sign-off's checks without drc (run record "sve_top, tenth
+build"): output setup, the clock checks and hold at SS now pass, slew fell
+from 76 to 7 pins (all on `rpt_data` output ports), and the drop reads
+1.01%. Setup (-33.7 ps, 1,017 endpoints) and hold at FF (-29.7 ps, 334
+endpoints) still fail, every one on the south inputs and the south
+registers' paths into the partitions: the window that the clock insertion
+leaves (design review, layout finding 1) is not yet widened. The run ended
+SIGNOFF FAIL with 19 checks passing; drc, the benches and the record were
+not run on it. The figures come from the runs recorded in
 [runs/](runs/index.rst), each on the commit that the run names.
 
 | Target | Specification | Measured | Run, commit |
@@ -104,12 +112,12 @@ these fixes is signed off yet. The figures come from the runs recorded in
 | Partition power (workload) | reported | 75.65 mW (73.21 mW in the fifth build) | the same runs |
 | Partition global routing overflow | none | 0, at 39.7% use | fifth build |
 | Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
-| Top setup at SS, routed, derated | 0 | -22.2 ps on 395 of 22,203 endpoints (south inputs), and -173.1 ps on `scan_out[1]` (chain end far from its port); -14.4 ps on the fifth partition's views | top on the sixth partition's views and the new grid, sign-off checks without drc, 94525f6 |
-| Top hold, every mode and corner | 0 | -5.5 ps at SS (202 endpoints), -24.6 ps at FF (427); -14.2 ps and -17.9 ps on the fifth partition's views | the same run |
-| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | port skew passes; pin slew 96.3 ps at TT on 2 of 9,954 pins in the north strip (passed on the fifth partition's views) | the same run |
-| Top IR drop | at most 1.6% | 1.01% (VDD, 7.05 mV), 0.99% (VSS, 6.90 mV) on the new grid with each partition drawing 75.65 mW (3.90% and 4.14% on the old grid at 73.21 mW) | `signoff run signoff/sve_top.toml --only power,ir,levels` on the top of the sixth partition's views, 9338a06 |
-| Top slew at SS | at most 90 ps | 76 pins over, worst 345 ps (88 on the fifth partition's views) | the same run |
-| Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 22 passes, 546.6 mm | top on the sixth partition's views and the new grid, 7f50d56 |
+| Top setup at SS, routed, derated | 0 | -33.7 ps on 1,017 of 22,291 endpoints, all south inputs; output setup passes (-173.1 ps on `scan_out[1]` before) | top, tenth build, sign-off checks without drc, b97997e |
+| Top hold, every mode and corner | 0 | -29.7 ps at FF (334 endpoints, the south registers into the partitions' descriptor pins); SS passes (-5.5 ps before) | the same run |
+| Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | both pass (pin slew 96.3 ps on 2 pins before) | the same run |
+| Top IR drop | at most 1.6% | 1.01% (7.05 mV) with each partition drawing 75.65 mW, 618.28 mW in all | the same run |
+| Top slew at SS | at most 90 ps | 7 pins over, all `rpt_data` output ports, worst 174.2 ps (76 pins, worst 345 ps before) | the same run |
+| Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 23 passes, 548.5 mm | top, tenth build, b97997e |
 | Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
 | Partition cells (estimate) | about 24,000 at 128 services | 51,186 at 64 services (synthesis) | rebuild, ffba233 |
@@ -123,7 +131,7 @@ these fixes is signed off yet. The figures come from the runs recorded in
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 2,484 of 186,724 pins over at SS (148.8 ps at a partition's root; 20 of them on the top's trunk, up to 107.3 ps), 123 at TT, 111 at FF | `make clock-slew STA_LEVEL=flat`, top of 3a53b72 |
 | Flat timing of the top with its partitions | 0 slack | setup -67.0 ps at SS, +109.7 ps at FF; hold -17.7 ps at SS, -46.1 ps at FF (first top: -692.5 ps and -664.6 ps) | `make flat-timing`, top of 3a53b72 |
-| Sign-off of the top | SIGNOFF PASS | second whole run, FAIL with 23 checks passing: setup (-2.8 ps) and hold (-29.4 ps) on the pending list, slew and levels open; ir, drc and clocks passed but for pending rows the run no longer needed, since removed. DRC: no V6 marker left (50,966 in the first run) | `signoff run signoff/sve_top.toml`, files of 3a53b72 |
+| Sign-off of the top | SIGNOFF PASS | tenth build, checks without drc: FAIL with 19 passing; setup and hold at FF on the south inputs, slew on 7 output ports and levels open; drc last run on the previous tops (no V6 marker left, 50,966 in the first run) | `signoff run signoff/sve_top.toml --only ...` (all but drc, benches, record), b97997e |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
@@ -132,8 +140,8 @@ pin slew, the top's clocks, the floorplan and scan check at both levels (the top
 at both levels, the scan shift simulation and the four-state reset
 simulation. Open, each in [signoff/pending](signoff/pending) with its figure:
 the partition's setup (-34.2 ps in the sixth build), slew (184 pins at SS)
-and VDD drop (0.444%); the top's south inputs, scan-out path, slew,
-clock-pin slew and level check. Open among the project's own checks: the partition's clock-path slew
+and VDD drop (0.444%); the top's south inputs (setup and hold at FF), slew on seven output ports
+and level check. Open among the project's own checks: the partition's clock-path slew
 on the root's first branches, its clock insertion against the plan's budget,
 the clock trunks that leave their layers, and flat timing, last measured on
 an older top. The hand-off views are built by `make handoff` but not yet
