@@ -121,7 +121,7 @@ not run on it. The figures come from the runs recorded in
 | Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
 | Partition cells (estimate) | about 24,000 at 128 services | 51,186 at 64 services (synthesis) | rebuild, ffba233 |
-| Top cells (estimate) | about 14,000 | 20,672 | `top-synth`, e884cee |
+| Top cells (estimate) | about 14,000 | 20,870 (20,672 before the reset copies and kept broadcast registers) | `top-synth`, b97997e |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); the survivor proved equivalent | `signoff run --only bench,coverage,mutants`, 6edf784 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20); the survivor proved equivalent | top's second whole sign-off run; `make mutant-proofs` |
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.8% of lines (989 of 991) and 99.8% of branches (409 of 410) | partition's second whole run; `function-top`, a1a374e |
