@@ -91,7 +91,11 @@ finding 1, and no change of this session touches it: setup lost 11 ps and
 hold at SS now passes, so the window moved rather than opened; which change
 moved it was not isolated. The scan chain ends (L15) and the slew repair on the global
 routes show at sign-off: output setup passes and slew fell from 76 to 7
-pins, all now on ``rpt_data`` output ports. The worst paths are in
+pins, all now on ``rpt_data`` output ports. Each of those ports' last
+buffer stands about 100 um from its pin along the north edge
+(``place20099``, a BUFx6f, 99.5 um west of ``rpt_data[113]``; ``place20080``
+114.8 um from ``rpt_data[117]``; read from the final database), so the port
+drives a long wire besides the SDC's 10 fF; not yet mended. The worst paths are in
 ``runs/excerpts/sve_top_tenth_setup_SS.txt`` and
 ``runs/excerpts/sve_top_tenth_hold_FF.txt``.
 
