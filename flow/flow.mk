@@ -36,7 +36,7 @@ picture = $(call fresh,$(FLOW_BUILD)/$(1)_$(2).png,$(call results,$(1))/$(2).odb
 	openroad -python -exit flow/scripts/save_picture.py $(call results,$(1))/$(2).odb $(FLOW_BUILD)/$(1)_$(2).png
 
 .PHONY: tech port-synth port-floorplan port-place port-cts port-route port-final port-eco-signoff port-views port-views-placed port-check port-check-fails
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps top-check top-check-fails
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-bumps top-check top-check-fails
 
 # Technology
 tech: $(SVE_TECH)/derate.tcl
@@ -170,8 +170,28 @@ top-final: top-route
 	$(call orfs,sve_top) finish
 	$(call picture,sve_top,6_final)
 
+# Buffer and size ECO on the routed, filled top against sign-off's own
+# parasitics of the same database, the changed nets routed with every other
+# wire held (flow/scripts/eco_route_stage.tcl with SVE_ECO_UNROUTE=held),
+# then the final report, netlist, parasitics and GDS. Done once for each
+# routed database. Off by default (TOP_ECO=1 runs it ahead of the bumps):
+# its held routing has not yet ended without violations on the tenth build
+# (run record "Routing of an ECO with the other wires held").
+TOP_ECO ?= 0
+TOP_ECO_OUT ?= build/eco/sve_top
+TOP_ECO_DONE = $(call results,sve_top)/eco_route.done
+
+top-eco: top-final
+	$(call fresh,$(TOP_ECO_DONE),$(call results,sve_top)/5_route.odb) { \
+	signoff run signoff/sve_top.toml --only parasitics -j 3 --out $(TOP_ECO_OUT)/route && \
+	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
+		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/route/parasitics SVE_ECO_UNROUTE=held && \
+	$(call orfs,sve_top) do-6_report do-gds && \
+	$(call picture,sve_top,6_final) && \
+	touch $(TOP_ECO_DONE); }
+
 # Write the supply bumps' feed points for sign-off from the routed top
-top-bumps: top-final
+top-bumps: $(if $(filter 1,$(TOP_ECO)),top-eco,top-final)
 	openroad -python -exit flow/scripts/bump_sources.py $(call results,sve_top)/6_final.odb signoff/sve_top.bumps.toml
 
 top_check = openroad -python -exit scripts/check_floorplan.py --level top --settings flow/sve_top/config.mk

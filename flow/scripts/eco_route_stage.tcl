@@ -65,54 +65,26 @@ repair_timing -setup -setup_margin $::env(SVE_ECO_ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(SVE_ECO_HOLD_MARGIN)
 sve_eco_state repaired
 
-# Clock buffers that share a rail within a strap pitch move apart along
-# their row (as flow/scripts/spread_clock_buffers.tcl does after the tree;
-# the legalizer had since put some back together)
-set pitch [expr {int($::env(SVE_CLOCK_BUFFER_PITCH) * [$block getDbUnitsPerMicron])}]
-set rails [dict create]
-foreach inst [$block getInsts] {
+# Legalize the new and resized cells, and move apart clock buffers that
+# share a rail within a strap pitch (flow/scripts/spread_clock_buffers.tcl,
+# in its rounds, since the legalizer can put a moved buffer back beside its
+# pair; the static drop peaked under such pairs). Every other cell is locked
+# meanwhile, so that only new, resized and spread cells move.
+proc sve_eco_clock_buffer {inst} {
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]] || [$master getWidth] < 1000} {
-    continue
+    return 0
   }
   set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set center [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach rail [list [$box yMin] [$box yMax]] {
-    dict lappend rails $rail [list $center $inst]
-  }
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
 }
-set spread [dict create]
-dict for {rail buffers} $rails {
-  set last ""
-  foreach item [lsort -integer -index 0 $buffers] {
-    lassign $item center inst
-    if {[dict exists $spread [$inst getName]]} {
-      continue
-    }
-    if {$last ne "" && $center - $last < $pitch} {
-      set shift [expr {$pitch - ($center - $last)}]
-      lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + $shift}] $y
-      dict set spread [$inst getName] 1
-      set center [expr {$center + $shift}]
-    }
-    set last $center
-  }
-}
-utl::info FLW 973 "eco_route_stage: [dict size $spread] clock buffers moved off a shared rail"
-
-# Legalize the new, resized and moved cells only
 set locked {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![sve_eco_clock_buffer $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -121,6 +93,9 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+if {[info exists ::env(SVE_CLOCK_BUFFER_PITCH)]} {
+  source [file join [file dirname [info script]] spread_clock_buffers.tcl]
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -153,6 +128,15 @@ foreach inst [$block getInsts] {
 set unrouted [sve_eco_unroute [dict values $nets]]
 utl::info FLW 974 "eco_route_stage: $changed cells new, resized or moved; $unrouted of [dict size $nets] nets to route again"
 
+set unroute_mode [expr {[info exists ::env(SVE_ECO_UNROUTE)] ? $::env(SVE_ECO_UNROUTE) : "changed"}]
+if {$unroute_mode eq "held"} {
+  # The patched design goes out before the incremental global routing ends,
+  # since ending it takes the wires off every net that it routes again
+  # (4,627 nets on the partition's sixth build, against 545 changed)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_def $::env(RESULTS_DIR)/eco_held_patched.def
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
 
 # Detailed routing
@@ -166,10 +150,15 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 #   On the sixth build that run had not converged after eight passes (9,689
 #   violations after pass 6 against 193 in the build's own routing; run
 #   record "sve_port, buffer ECO after routing").
+# - held: only the changed nets are routed, in a scratch session in which
+#   every other wire is held as special wiring (eco_held_stage.tcl). On the
+#   sixth partition its 545 nets left 6,570 violations after two passes in
+#   the full context array, and on the tenth top it needed rounds that
+#   release the nets around the violations (run record "Routing of an ECO
+#   with the other wires held").
 # The router's own arguments are the flow's (detail_route.tcl passes none on
 # this platform), with its report every five passes, so that where the
 # violations lie can be read while it runs.
-set unroute_mode [expr {[info exists ::env(SVE_ECO_UNROUTE)] ? $::env(SVE_ECO_UNROUTE) : "changed"}]
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 64 -verbose 1]
 if {$unroute_mode eq "all"} {
@@ -197,8 +186,20 @@ if {$unroute_mode eq "all"} {
     set net [$iterm getNet]
     utl::info FLW 979 "eco_route_stage: $pin has no access point; wires of [$net getName] taken off ([sve_eco_unroute [list $net]]), routing again (attempt $attempt)"
   }
+} elseif {$unroute_mode eq "held"} {
+  # Route the changed nets alone, every other wire held (run record
+  # "sve_port, routing of an ECO with the other wires held"): the patched
+  # design, filled and joined to its supplies, went out as DEF above, and
+  # the global routes now go out as guides; a scratch
+  # session reads it, makes every routed net special and routes the rest
+  # (eco_held_route.py); their wiring is spliced into the patched DEF
+  # (eco_splice_def.py); and a fresh session reads the spliced DEF back into
+  # the stage's database (eco_held_finish.tcl).
+  write_guides $::env(RESULTS_DIR)/eco_held.guide
+  source [file join [file dirname [info script]] eco_held_stage.tcl]
+  exit
 } else {
-  utl::error FLW 980 "eco_route_stage: SVE_ECO_UNROUTE is '$unroute_mode', not changed or all"
+  utl::error FLW 980 "eco_route_stage: SVE_ECO_UNROUTE is '$unroute_mode', not changed, all or held"
 }
 
 if {![design_is_routed]} {

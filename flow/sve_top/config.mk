@@ -161,3 +161,17 @@ export SVE_ECO_SETUP_MARGIN = 10
 export SVE_ECO_SETUP_SWAPS = 1
 # A cell slowed by one flavour for hold keeps at least this setup slack
 export SVE_ECO_HOLD_SWAP_SETUP_MARGIN = 25
+
+# Buffer and size ECO after the final stage, against sign-off's parasitics,
+# its nets routed with every other wire held (flow/scripts/eco_route_stage.tcl,
+# SVE_ECO_UNROUTE=held, make top-eco): margins on slew and capacitance, and
+# on setup and hold slack. The tenth build left hold at FF short on the south
+# registers' paths into the partitions (-29.7 ps, 0.63 ns of setup slack on
+# the same paths), setup at SS short on the south inputs, whose hold buffers
+# leave them 22 to 37 ps of hold slack at FF, and slew on seven rpt_data
+# ports whose last buffers stand about 100 um from their pins (run record
+# "sve_top, tenth build").
+export SVE_ECO_SLEW_MARGIN = 10
+export SVE_ECO_CAP_MARGIN = 10
+export SVE_ECO_ROUTE_SETUP_MARGIN = 5
+export SVE_ECO_HOLD_MARGIN = 5
