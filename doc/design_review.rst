@@ -235,7 +235,11 @@ Findings from layout
        the window leaves on the south inputs.
      - Tree trial "Top clock trunk in LVT" (window open by 38.8 ps at a mean
        arrival of 708.5 ps); ``make timing-figures``; the top's next
-       sign-off run
+       sign-off run. Tenth build's sign-off: setup -33.7 ps at SS, hold
+       -29.7 ps at FF on the south paths; flat timing -76.5 ps and
+       -47.8 ps. The hold ECO on the routed top (run record "Routing of an
+       ECO with the other wires held") reads -5.8 ps and -2.1 ps in its own
+       view; its routing has not ended. Open
    * - L3
      - Serious. The partition's port net carried 27.5 fF and the root
        buffer's input read 164.6 ps of slew at SS, against the 60 ps
@@ -287,7 +291,11 @@ Findings from layout
        placement density and repairs on the global routes"). The sixth
        build routed again after a repair stage on its global routes: 350
        pins in the flow's extraction against 184 (run record "sve_port,
-       sixth build routed again from its global routes"). Open
+       sixth build routed again from its global routes"). An ECO routed
+       with every other wire held could not place the partition's 545
+       changed nets in the context array (6,570 violations after the
+       second pass, stopped; run record "Routing of an ECO with the other
+       wires held"). Open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.

@@ -483,3 +483,36 @@ Overflow and DRC counts come from global and detailed routing.
      - 0 routing violations; drc not run
      - 7,633 um2
      - 2026-12-27-top-tenth-build
+   * - Partition, buffer ECO routed with the other wires held
+     - sve_port
+     - sixth build's files (9352796)
+     - ECO, detailed routing of 545 nets
+     - +6.7 ps (the stage's own view)
+     - not read
+     - +5.1 ps (the stage's own view)
+     - not read
+     - 6,570 violations after two passes, stopped
+     - not read
+     - 2026-12-27-eco-held-routing
+   * - Top, buffer ECO routed with the other wires held
+     - sve_top
+     - tenth build's files (b97997e)
+     - ECO, detailed routing in rounds
+     - -5.8 ps (the stage's own view)
+     - not read
+     - -2.1 ps (the stage's own view, FF aged)
+     - not read
+     - 4 to 6 violations left per round; not ended
+     - not read
+     - 2026-12-27-eco-held-routing
+   * - Flat timing, tenth top with the sixth partition
+     - flat
+     - b97997e, 9352796
+     - sign-off netlists and parasitics
+     - -76.5 ps (south inputs)
+     - -66.2 ns
+     - -47.8 ps (FF); SS +23.5 ps
+     - not run
+     - not run
+     - not read
+     - 2026-12-27-eco-held-routing

@@ -96,8 +96,24 @@ endpoints) still fail, every one on the south inputs and the south
 registers' paths into the partitions: the window that the clock insertion
 leaves (design review, layout finding 1) is not yet widened. The run ended
 SIGNOFF FAIL with 19 checks passing; drc, the benches and the record were
-not run on it. The figures come from the runs recorded in
-[runs/](runs/index.rst), each on the commit that the run names.
+not run on it.
+
+A buffer ECO routed with every other wire held was added to the flow's ECO
+stage (`SVE_ECO_UNROUTE=held`: the changed nets routed in a scratch session
+in which all other wires are special wiring, then spliced back; run record
+"Routing of an ECO with the other wires held"). On the partition, its 545
+changed nets could not be routed in the full context array (6,570
+violations after two passes), the fourth attempt at the partition's slew
+after routing to give no routed database. On the tenth top, its repairs
+read setup -5.8 ps and hold -2.1 ps in the stage's own view (2,262 flavour
+swaps, 1,567 hold buffers, 33 slew buffers), and its held routing came down
+to 4 to 6 violations per round in two spots along the merge stage, but had
+not ended clean when this was written; it is off by default (`TOP_ECO=1`).
+Flat timing of the tenth top with the sixth partition reads setup -76.5 ps
+at SS and hold -47.8 ps at FF, both on the south paths, worse than the
+top's sign-off on the partition's views (-33.7 and -29.7 ps). The figures
+come from the runs recorded in [runs/](runs/index.rst), each on the commit
+that the run names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -130,7 +146,7 @@ not run on it. The figures come from the runs recorded in
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 23 of 350 partition trunks (290 of 1,445 in the fourth build) and 109 of 1,358 top trunks of the previous top leave them | `make clock-trunks` on the fifth build and the previous top |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 2,484 of 186,724 pins over at SS (148.8 ps at a partition's root; 20 of them on the top's trunk, up to 107.3 ps), 123 at TT, 111 at FF | `make clock-slew STA_LEVEL=flat`, top of 3a53b72 |
-| Flat timing of the top with its partitions | 0 slack | setup -67.0 ps at SS, +109.7 ps at FF; hold -17.7 ps at SS, -46.1 ps at FF (first top: -692.5 ps and -664.6 ps) | `make flat-timing`, top of 3a53b72 |
+| Flat timing of the top with its partitions | 0 slack | setup -76.5 ps at SS (south inputs), +94.1 ps at FF; hold +23.5 ps at SS, -47.8 ps at FF (south registers into the partitions); -67.0, +109.7, -17.7 and -46.1 ps on the previous top | `make flat-timing`, tenth top (b97997e) with the sixth partition (9352796) |
 | Sign-off of the top | SIGNOFF PASS | tenth build, checks without drc: FAIL with 19 passing; setup and hold at FF on the south inputs, slew on 7 output ports and levels open; drc last run on the previous tops (no V6 marker left, 50,966 in the first run) | `signoff run signoff/sve_top.toml --only ...` (all but drc, benches, record), b97997e |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
