@@ -175,7 +175,7 @@ top-final: top-route
 # wire held (flow/scripts/eco_route_stage.tcl with SVE_ECO_UNROUTE=held),
 # then the final report, netlist, parasitics and GDS. Done once for each
 # routed database. Off by default (TOP_ECO=1 runs it ahead of the bumps):
-# its held routing has not yet ended without violations on the tenth build
+# its held routing ended no round without violations on the tenth build
 # (run record "Routing of an ECO with the other wires held").
 TOP_ECO ?= 0
 TOP_ECO_OUT ?= build/eco/sve_top

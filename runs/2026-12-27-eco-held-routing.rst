@@ -173,15 +173,19 @@ the stage's round logic was written while the first round ran:
    * - D: C's and 332 more released
      - 7,380
      - the stage's, widened by 2 gcells onto the neighbouring layers
-     - 1,782, 460, 450, 138, 62, 45, ... (running when this record was
-       written)
+     - 1,782, 460, 450, 138, 62, 45, 40, 40, then 27 within the first
+       stubborn-tile pass, whose memory reached 32.8 GB of the machine's
+       47 GB; stopped
 
-The violations left after each round lie in two spots along the merge
+Rounds C and D each took about 50 minutes, 12 of them in pin access. The
+violations left after each round lie in two spots along the merge
 stage, near (383 to 393, 215 to 220) um and (642 to 664, 213 to 216) um,
 mostly shorts on M3 against the supplies' via stacks and against held
 wires. The figures in the README and the pending list stay those of the
-tenth build: this ECO has no routed database yet, and ``make`` runs it only
-with ``TOP_ECO=1``. Its rounds as run here (A and B by hand, C seeded from
+tenth build: this ECO has no routed database, and ``make`` runs it only
+with ``TOP_ECO=1``. The router's stubborn-tile passes grow its memory with
+the held wiring (12.8 GB on the partition's probe of 60 nets, 32.8 GB at
+the top), which bounds the rounds that the machine can take. Its rounds as run here (A and B by hand, C seeded from
 a script over the DEF) differ from those that the committed stage runs by
 itself.
 
@@ -226,3 +230,15 @@ Checks of the scripts
 wiring in the patched DEF (``sw_green\[48\]``), and listed nets without
 wiring in the scratch DEF; it stopped with exit status 1 and the message
 naming the net each time.
+
+Further project checks on the tenth top
+---------------------------------------
+
+``make clock-slew`` (flat, the same netlists and parasitics): 124 of
+164,056 clock-tree pins over 60 ps at SS, 57 at TT and 48 at FF (both
+modes alike), worst 135.1 ps at SS on each partition's
+``clkbuf_1_0_0_core_clk_root_regs/A``; register clock pins 63.1 ps at
+worst, clock gates 58.2 ps, macro clock pins 37.6 ps, the ports 75.4 ps
+(``ring_clk``). ``make clock-trunks TRUNK_LEVELS=sve_top``: 1,323 trunks
+above the last buffer level, 160 of them off M6 and M7 (M4 and M5 pieces of
+up to a few um next to the north taps' first buffers).

@@ -502,7 +502,7 @@ Overflow and DRC counts come from global and detailed routing.
      - not read
      - -2.1 ps (the stage's own view, FF aged)
      - not read
-     - 4 to 6 violations left per round; not ended
+     - 4 to 6 violations left per round; fourth round stopped at 27 (memory)
      - not read
      - 2026-12-27-eco-held-routing
    * - Flat timing, tenth top with the sixth partition

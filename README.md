@@ -107,8 +107,9 @@ violations after two passes), the fourth attempt at the partition's slew
 after routing to give no routed database. On the tenth top, its repairs
 read setup -5.8 ps and hold -2.1 ps in the stage's own view (2,262 flavour
 swaps, 1,567 hold buffers, 33 slew buffers), and its held routing came down
-to 4 to 6 violations per round in two spots along the merge stage, but had
-not ended clean when this was written; it is off by default (`TOP_ECO=1`).
+to 4 to 6 violations per round in two spots along the merge stage, but no
+round ended clean, and the fourth was stopped at 27 violations when the
+router's memory reached 32.8 GB; it is off by default (`TOP_ECO=1`).
 Flat timing of the tenth top with the sixth partition reads setup -76.5 ps
 at SS and hold -47.8 ps at FF, both on the south paths, worse than the
 top's sign-off on the partition's views (-33.7 and -29.7 ps). The figures
@@ -143,9 +144,9 @@ that the run names.
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.8% of lines (989 of 991) and 99.8% of branches (409 of 410) | partition's second whole run; `function-top`, a1a374e |
 | Sign-off of the partition | SIGNOFF PASS | FAIL with 25 checks passing (fifth build's whole run): the clock-pin slew failed, slew and the VSS drop open; the sixth build's checks without drc fail setup and leave slew and the VDD drop open | `signoff run signoff/sve_port.toml`, fifth build; sixth build, 9352796 |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
-| Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 23 of 350 partition trunks (290 of 1,445 in the fourth build) and 109 of 1,358 top trunks of the previous top leave them | `make clock-trunks` on the fifth build and the previous top |
+| Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
-| Clock-path slew at every clock-tree pin, flat | at most 60 ps | 2,484 of 186,724 pins over at SS (148.8 ps at a partition's root; 20 of them on the top's trunk, up to 107.3 ps), 123 at TT, 111 at FF | `make clock-slew STA_LEVEL=flat`, top of 3a53b72 |
+| Clock-path slew at every clock-tree pin, flat | at most 60 ps | 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
 | Flat timing of the top with its partitions | 0 slack | setup -76.5 ps at SS (south inputs), +94.1 ps at FF; hold +23.5 ps at SS, -47.8 ps at FF (south registers into the partitions); -67.0, +109.7, -17.7 and -46.1 ps on the previous top | `make flat-timing`, tenth top (b97997e) with the sixth partition (9352796) |
 | Sign-off of the top | SIGNOFF PASS | tenth build, checks without drc: FAIL with 19 passing; setup and hold at FF on the south inputs, slew on 7 output ports and levels open; drc last run on the previous tops (no V6 marker left, 50,966 in the first run) | `signoff run signoff/sve_top.toml --only ...` (all but drc, benches, record), b97997e |
 
