@@ -242,3 +242,42 @@ worst, clock gates 58.2 ps, macro clock pins 37.6 ps, the ports 75.4 ps
 (``ring_clk``). ``make clock-trunks TRUNK_LEVELS=sve_top``: 1,323 trunks
 above the last buffer level, 160 of them off M6 and M7 (M4 and M5 pieces of
 up to a few um next to the north taps' first buffers).
+
+Top: flavour swaps against sign-off's parasitics, hold floor -5 ps
+------------------------------------------------------------------
+
+The flavour-swap stage (``flow/scripts/eco_signoff_stage.tcl``, which
+changes no footprint, pin or wire) was run on another copy of the tenth top
+(``build/flow19``) against the same sign-off parasitics, with the hold slack
+under which it gives flavours back set to -5 ps (``SVE_ECO_HOLD_FLOOR``, new,
+0 unless set) to take back the stage's pessimism at FF. Its own view: 7,155
+cells to SLVT for setup, 5,662 given back for hold, none slowed; setup
+-28.3 ps in, and -1,698.8 ps out by ``worst_slack``, a figure that neither
+its own report of the worst paths (-24.6 ps on the south inputs) nor
+sign-off shows; not isolated. Sign-off on it (``--only``, all but drc, the
+benches and the record; stopped after slack, electrical, power, corners,
+routing and lvs had run, all but the first two passing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tenth build
+     - After the swaps
+   * - setup, SS
+     - -33.7 ps, 1,017 endpoints
+     - -30.0 ps, 804 endpoints (``desc_data[1]``)
+   * - hold, SS
+     - passes
+     - -4.3 ps, 204 endpoints (south inputs)
+   * - hold, FF
+     - -29.7 ps, 334 endpoints
+     - unchanged
+   * - slew, SS
+     - 7 pins
+     - unchanged
+
+The floor let the swaps eat hold at SS, which the stage does not read
+apart from FF, and gained 3.7 ps of setup: the window on the south inputs
+is too narrow for flavours alone. Not promoted; the tenth build stays the
+top's build.

@@ -164,10 +164,16 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     break
   }
 }
+# The hold slack under which a path is mended (SVE_ECO_HOLD_FLOOR, 0 unless
+# set). The session ages the fast corner as well when the slow one is loaded
+# (the derates are one set for the session), so that on the tenth top its
+# hold at FF read 7.7 ps short of sign-off's on the worst path (-37.4 ps
+# against -29.7 ps); the top sets the floor to take that back.
+set ::sve_eco_hold_floor [expr {[info exists ::env(SVE_ECO_HOLD_FLOOR)] && $::env(SVE_ECO_HOLD_FLOOR) ne "" ? $::env(SVE_ECO_HOLD_FLOOR) : 0}]
 set restored 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set changed 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::sve_eco_hold_floor -group_path_count 2000 -endpoint_path_count 1] {
     foreach name [sve_eco_path_cells $path_end] {
       if {![dict exists $::sve_eco_original $name]} {
         continue
@@ -203,7 +209,7 @@ set slowed 0
 for {set pass 1} {$pass <= 10} {incr pass} {
   set changed 0
   set chosen [dict create]
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+  set ends [find_timing_paths -path_delay min -slack_max $::sve_eco_hold_floor -group_path_count 5000 -endpoint_path_count 1]
   # Every path's output pins are read first: a timing query or a swap
   # between two reads of paths frees the paths still to be read (a crash in
   # PathExpanded on the top)

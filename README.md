@@ -110,6 +110,10 @@ swaps, 1,567 hold buffers, 33 slew buffers), and its held routing came down
 to 4 to 6 violations per round in two spots along the merge stage, but no
 round ended clean, and the fourth was stopped at 27 violations when the
 router's memory reached 32.8 GB; it is off by default (`TOP_ECO=1`).
+Flavour swaps alone on the tenth top against sign-off's parasitics, with
+the stage's hold floor lowered by 5 ps to take back its aged fast corner,
+took setup to -30.0 ps on 804 endpoints but broke hold at SS (-4.3 ps), so
+they were not kept.
 Flat timing of the tenth top with the sixth partition reads setup -76.5 ps
 at SS and hold -47.8 ps at FF, both on the south paths, worse than the
 top's sign-off on the partition's views (-33.7 and -29.7 ps). The figures
