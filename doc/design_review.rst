@@ -239,7 +239,9 @@ Findings from layout
        -29.7 ps at FF on the south paths; flat timing -76.5 ps and
        -47.8 ps. The hold ECO on the routed top (run record "Routing of an
        ECO with the other wires held") reads -5.8 ps and -2.1 ps in its own
-       view; its held routing ended no round clean. Open
+       view; its held routing ended no round clean. Flavour swaps alone
+       against sign-off's parasitics: setup -30.0 ps, but hold at SS then
+       failed by 4.3 ps. Open
    * - L3
      - Serious. The partition's port net carried 27.5 fF and the root
        buffer's input read 164.6 ps of slew at SS, against the 60 ps

@@ -516,3 +516,14 @@ Overflow and DRC counts come from global and detailed routing.
      - not run
      - not read
      - 2026-12-27-eco-held-routing
+   * - Top, flavour swaps against sign-off's parasitics, hold floor -5 ps
+     - sve_top
+     - tenth build's files (b97997e)
+     - sign-off without drc, stopped after slack
+     - -30.0 ps (804 endpoints)
+     - -15.9 ns
+     - -29.7 ps (FF); -4.3 ps (SS)
+     - not run
+     - routing check passes
+     - not read
+     - 2026-12-27-eco-held-routing
