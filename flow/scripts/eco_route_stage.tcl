@@ -188,7 +188,7 @@ if {$unroute_mode eq "all"} {
   }
 } elseif {$unroute_mode eq "held"} {
   # Route the changed nets alone, every other wire held (run record
-  # "sve_port, routing of an ECO with the other wires held"): the patched
+  # "Routing of an ECO with the other wires held"): the patched
   # design, filled and joined to its supplies, went out as DEF above, and
   # the global routes now go out as guides; a scratch
   # session reads it, makes every routed net special and routes the rest
