@@ -138,6 +138,7 @@ with open(os.path.join(reports, "eco_held_nets.txt"), "w") as out:
 threads = env.get("NUM_CORES", "4")
 design.evalTclString(f"set_thread_count {threads}")
 design.evalTclString(f"source {env['FASTROUTE_TCL']}")
+design.evalTclString(f"source {os.path.join(os.path.dirname(os.path.abspath(__file__)), 'grt_layers.tcl')}")
 # The global router here counts none of the held wires against its
 # capacity (its resources equal the empty block's), so its guides led
 # the detailed router through full tracks. The guides come instead from the

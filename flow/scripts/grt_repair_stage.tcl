@@ -14,6 +14,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_layers.tcl]
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }

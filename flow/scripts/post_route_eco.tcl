@@ -98,6 +98,7 @@ sve_eco_report in
 
 # The router's database callbacks need its grid, even though no net is routed
 # again: a swap without it crashed in GlobalRouter::addDirtyNet.
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
 proc sve_eco_flavour {master flavour} {
