@@ -173,10 +173,12 @@ top-final: top-route
 # Buffer and size ECO on the routed, filled top against sign-off's own
 # parasitics of the same database, the changed nets routed with every other
 # wire held (flow/scripts/eco_route_stage.tcl with SVE_ECO_UNROUTE=held),
-# then the final report, netlist, parasitics and GDS. Done once for each
-# routed database. Off by default (TOP_ECO=1 runs it ahead of the bumps):
-# its held routing ended no round without violations on the tenth build
-# (run record "Routing of an ECO with the other wires held").
+# then the final report, netlist, parasitics and GDS; then, on sign-off's
+# parasitics of that database, the south hold buffers' flavours once more
+# (flow/scripts/top_south_swaps.tcl, no routing) and the final files again.
+# The edit is the south window ECO (SVE_ECO_EDIT_TCL in the top's settings).
+# Done once for each routed database. Off by default (TOP_ECO=1 runs it
+# ahead of the bumps).
 TOP_ECO ?= 0
 TOP_ECO_OUT ?= build/eco/sve_top
 TOP_ECO_DONE = $(call results,sve_top)/eco_route.done
@@ -186,6 +188,10 @@ top-eco: top-final
 	signoff run signoff/sve_top.toml --only parasitics -j 3 --out $(TOP_ECO_OUT)/route && \
 	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
 		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/route/parasitics SVE_ECO_UNROUTE=held && \
+	$(call orfs,sve_top) do-6_report do-gds && \
+	signoff run signoff/sve_top.toml --only parasitics -j 3 --out $(TOP_ECO_OUT)/swap && \
+	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/top_south_swaps.tcl RUN_LOG_NAME_STEM=south_swaps \
+		SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/swap/parasitics && \
 	$(call orfs,sve_top) do-6_report do-gds && \
 	$(call picture,sve_top,6_final) && \
 	touch $(TOP_ECO_DONE); }

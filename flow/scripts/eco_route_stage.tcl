@@ -55,21 +55,29 @@ foreach inst [$block getInsts] {
 # The router's incremental mode follows every change from here on
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental -congestion_iterations 30
 
 # Repairs. Nets that the repairs create have no parasitics until the next
 # extraction, so the figures after them are the repair's own view.
+# SVE_ECO_EDIT_TCL names an edit of the level's own to make instead of them
+# (top_south_eco.tcl on the top).
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SVE_ECO_SLEW_MARGIN) -cap_margin $::env(SVE_ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SVE_ECO_ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(SVE_ECO_HOLD_MARGIN)
+if {[info exists ::env(SVE_ECO_EDIT_TCL)] && $::env(SVE_ECO_EDIT_TCL) ne ""} {
+  source $::env(SVE_ECO_EDIT_TCL)
+} else {
+  repair_design -slew_margin $::env(SVE_ECO_SLEW_MARGIN) -cap_margin $::env(SVE_ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SVE_ECO_ROUTE_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(SVE_ECO_HOLD_MARGIN)
+}
 sve_eco_state repaired
 
 # Legalize the new and resized cells, and move apart clock buffers that
 # share a rail within a strap pitch (flow/scripts/spread_clock_buffers.tcl,
 # in its rounds, since the legalizer can put a moved buffer back beside its
 # pair; the static drop peaked under such pairs). Every other cell is locked
-# meanwhile, so that only new, resized and spread cells move.
+# meanwhile, so that only new, resized and spread cells move; without
+# SVE_CLOCK_BUFFER_PITCH the clock buffers stay locked too.
 proc sve_eco_clock_buffer {inst} {
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]] || [$master getWidth] < 1000} {
@@ -84,7 +92,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![sve_eco_clock_buffer $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && !([info exists ::env(SVE_CLOCK_BUFFER_PITCH)] && [sve_eco_clock_buffer $inst])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
