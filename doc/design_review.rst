@@ -241,7 +241,10 @@ Findings from layout
        ECO with the other wires held") reads -5.8 ps and -2.1 ps in its own
        view; its held routing ended no round clean. Flavour swaps alone
        against sign-off's parasitics: setup -30.0 ps, but hold at SS then
-       failed by 4.3 ps. Open
+       failed by 4.3 ps. The south window ECO of L21, which delays the south
+       taps on the routed trunk, passes setup and slew at sign-off and leaves
+       hold a few picoseconds short on 1 to 16 endpoints (run record
+       "sve_top, south window ECO"). The insertion itself is not cut. Open
    * - L3
      - Serious. The partition's port net carried 27.5 fF and the root
        buffer's input read 164.6 ps of slew at SS, against the 60 ps
@@ -297,7 +300,10 @@ Findings from layout
        with every other wire held could not place the partition's 545
        changed nets in the context array (6,570 violations after the
        second pass, stopped; run record "Routing of an ECO with the other
-       wires held"). Open
+       wires held"). The global router's layer adjustments (L20): 152
+       partition pins over at SS. At the top, the south window ECO's port
+       buffers take the last seven pins under the limit (run record
+       "sve_top, south window ECO"). Open
    * - L8
      - Moderate. Clock-path slew at SS over 60 ps at 309 partition pins
        (root 164.6 ps, clone-gate outputs 82.3 ps) and 2,484 flat pins.
@@ -442,3 +448,36 @@ Findings from layout
      - ``make top-check`` passes on the top placed with this session's
        fixes; ``make top-check-fails`` moves ``scan_in[0]`` to the east
        edge and sees the check fail
+   * - L20
+     - Serious. The partition's 185 slew misses at SS on the sixth build
+       are nets that detailed routing detoured to three to six times their
+       span in the context array (a clone enable's repeater of 42 um
+       half-perimeter routed over 241 um with 152 vias, 476 ps; a read
+       select over 294 um with 220 vias), after global routing had put 58%
+       of M3's tracks and 21% of M6's to use.
+     - The global router's adjustment set layer by layer (0.45, 0.35, 0.25,
+       0.15 and 0.10 on M2 to M6), so that the long nets' global routes
+       start on M4 to M6 (``flow/scripts/grt_layers.tcl``).
+     - Run record "sve_port, global routes moved up: the layer
+       adjustments": detailed routing from 35,358 violations to 0 in 10
+       passes (45,282 and 17 before); the flow's extraction after the swaps
+       reads setup -2.4 ps and 152 slew pins against -34.2 ps and 184.
+       Stronger adjustments (M2 0.55, M3 0.45) overflowed. Open
+   * - L21
+     - Serious. The top's tree stage balanced the south taps and sized the
+       south inputs' hold buffers on its estimate of the trunk, which the
+       routed trunk missed by -6 to +12 ps a stage: at sign-off the south
+       registers of port 0 were clocked 30.5 ps earlier than estimated and
+       the partition pins of port 5 34.4 ps later, which is the tenth top's
+       south setup miss (-33.7 ps) and its fast-corner hold miss into the
+       partitions (-29.7 ps).
+     - An ECO on the routed top against sign-off's parasitics
+       (``flow/scripts/top_south_eco.tcl``): each south tap delayed by the
+       BUFx2 stages that its measured window allows, hold buffers where the
+       south endpoints still miss, two buffers on each output port over the
+       slew limit, routed with every other wire held; then hold-buffer
+       flavour steps on the new extraction (``top_south_swaps.tcl``).
+     - Run record "sve_top, south window ECO": setup passes at every corner
+       and mode, hold at FF passes and slew passes at sign-off; hold at SS
+       read -1.47 ps on one endpoint, and routing five corner-spacing
+       markers that the held routing had not reported.

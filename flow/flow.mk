@@ -66,11 +66,13 @@ port-cts: port-place
 
 # Global routing, then repair rounds on its routes as a stage of their own
 # (flow/scripts/grt_repair_stage.tcl, which writes the global-route result
-# back), then detailed routing
+# back; skipped while the partition's SVE_GRT_STAGE_ROUNDS is 0), then
+# detailed routing
 port-route: port-cts
 	$(call fresh,$(call results,sve_port)/5_1_grt.odb,$(call results,sve_port)/4_cts.odb) { \
 	$(call orfs,sve_port) do-5_1_grt && \
-	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/grt_repair_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_repair; }
+	{ test "$$(sed -n 's/^export SVE_GRT_STAGE_ROUNDS *= *//p' flow/sve_port/config.mk)" = 0 || \
+	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/grt_repair_stage.tcl RUN_LOG_NAME_STEM=5_1_grt_repair; }; }
 	$(call orfs,sve_port) route
 	$(call report,sve_port,5_route)
 

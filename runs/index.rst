@@ -527,3 +527,47 @@ Overflow and DRC counts come from global and detailed routing.
      - routing check passes
      - not read
      - 2026-12-27-eco-held-routing
+   * - Partition, global router's layer adjustments 0.45 / 0.35 / 0.25 / 0.15 / 0.10
+     - sve_port
+     - cc54465, settings on the command line
+     - sign-off checks without drc
+     - -2.38 ps (2 endpoints)
+     - -3.7 ps
+     - -0.42 ps (FF, one scan link)
+     - 0
+     - 0 after 10 passes
+     - not read
+     - 2026-12-28-port-layer-adjustments
+   * - Partition, layer adjustments 0.55 / 0.45 / 0.30 / 0.15 / 0.10
+     - sve_port
+     - cc54465, settings on the command line
+     - global routing
+     - not read
+     - not read
+     - not read
+     - 192 after 30 extra iterations, failed
+     - not run
+     - not read
+     - 2026-12-28-port-layer-adjustments
+   * - Top, south window ECO, second attempt
+     - sve_top
+     - tenth build's files (b97997e), 31c7270
+     - ECO, held routing, sign-off checks without drc
+     - passes
+     - 0
+     - -1.47 ps (SS, one endpoint); FF passes
+     - not run
+     - routing check: 5 corner-spacing markers
+     - not read
+     - 2026-12-28-top-south-eco
+   * - Top, south window ECO, markers' nets routed again and flavour pass
+     - sve_top
+     - tenth build's files (b97997e), 31c7270 and this record's commit
+     - ECO, held routing, sign-off checks without drc
+     - passes
+     - 0
+     - -3.27 ps (FF, 16 endpoints); SS passes
+     - not run
+     - see the record
+     - not read
+     - 2026-12-28-top-south-eco

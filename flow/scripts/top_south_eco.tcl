@@ -199,7 +199,10 @@ for {set round 1} {$round <= ($swaps_only ? 0 : 4)} {incr round} {
 
 # Flavour steps: the hold buffer nearest the register gets the next faster
 # flavour where setup misses and hold has room, or the next slower one
-# where hold misses and setup has room
+# where hold misses and setup has room. A chain's input buffer counts as one
+# of its hold buffers: on the routed ECO's one endpoint left short of hold at
+# SS (-1.5 ps, 15.2 ps of setup), every hold buffer was RVT already and only
+# the input buffer was LVT.
 proc ::sve_eco_flavour {iterm steps} {
   set load $iterm
   while {1} {
@@ -213,7 +216,8 @@ proc ::sve_eco_flavour {iterm steps} {
     if {![string match BUF* $name]} {
       return 0
     }
-    if {[regexp {^(south_)?(hold|eco)[0-9]+$} [$inst getName]]} {
+    # Hold buffers, and the input buffers that stand on the same chains
+    if {[regexp {^((south_)?(hold|eco)|input)[0-9]+$} [$inst getName]]} {
       # The nearest buffer that has a next flavour takes the step
       foreach {from to} $steps {
         if {[string match *75t$from $name]} {

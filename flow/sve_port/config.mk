@@ -141,11 +141,26 @@ export CAP_MARGIN = 20
 # route estimate from 198 to 89, and a second one back up to 108.
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export SVE_GRT_REPAIR_ROUNDS = 1
-# Then one round of slew, setup and hold repair on the routes, in a stage of
-# its own (flow/scripts/grt_repair_stage.tcl, make port-route). A second
-# round read worse on the seventh build, and on the sixth build's routes its
-# incremental routing ran over 16 minutes without ending
-export SVE_GRT_STAGE_ROUNDS = 1
+# The repair stage on the routes (flow/scripts/grt_repair_stage.tcl, make
+# port-route) runs SVE_GRT_STAGE_ROUNDS rounds of slew, setup and hold
+# repair, none when 0. It is off: on the sixth build's routes it doubled the
+# slew misses at sign-off (350 against 184), its second round's incremental
+# routing ran over 16 minutes without ending, and on the build with the layer
+# adjustments below the first round's wrote nothing for 36 minutes (run
+# records "sve_port, sixth build routed again from its global routes" and
+# "sve_port, global routes moved up: the layer adjustments").
+export SVE_GRT_STAGE_ROUNDS = 0
+
+# Global routes of the long nets start on M4 to M6 (flow/scripts/grt_layers.tcl)
+# The sixth build's slew misses were nets that detailed routing detoured to
+# three to six times their span in the context array; its global routing had
+# put 58% of M3's tracks and 21% of M6's to use. With these adjustments
+# detailed routing began at 35,358 violations (45,282) and ended in 10 passes
+# (17), and the flow's extraction after the swaps read setup -2.4 ps and 152
+# slew pins against -34.2 ps and 184. M2 0.55 and M3 0.45 overflowed
+# (run record "sve_port, global routes moved up: the layer adjustments").
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_layers.tcl
+export SVE_GRT_LAYER_ADJUST = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.1
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only

@@ -116,16 +116,46 @@ took setup to -30.0 ps on 804 endpoints but broke hold at SS (-4.3 ps), so
 they were not kept.
 Flat timing of the tenth top with the sixth partition reads setup -76.5 ps
 at SS and hold -47.8 ps at FF, both on the south paths, worse than the
-top's sign-off on the partition's views (-33.7 and -29.7 ps). The figures
-come from the runs recorded in [runs/](runs/index.rst), each on the commit
-that the run names.
+top's sign-off on the partition's views (-33.7 and -29.7 ps).
+
+The tenth top's south window was traced to the tree stage's estimate of the
+routed trunk: stage by stage the routed trunk differs from it by -6 to
++12 ps, so that sign-off clocks port 0's south registers 30.5 ps earlier and
+port 5's partition pins 34.4 ps later than the stage that balanced them
+(design review L21). A south window ECO on the routed tenth top
+(`flow/scripts/top_south_eco.tcl`, in the ECO stage with its nets routed
+with every other wire held) delays each south tap by the BUFx2 stages that
+its window, measured on sign-off's parasitics, allows, adds hold buffers
+where south endpoints still miss, and buffers the seven `rpt_data` ports at
+the pin and halfway to their drivers. At sign-off (checks without drc) it
+passes setup at every corner and mode, hold at FF and slew, for the first
+time at the top; hold at SS missed by 1.47 ps on one endpoint, and its held
+routing left five corner-spacing markers. Routing those markers' nets again
+and a flavour pass then passed hold at SS but missed hold at FF by 3.27 ps
+on 16 endpoints into partition 6 (run record "sve_top, south window ECO").
+The ECO stays off by default (`TOP_ECO=1`) until it ends clean, and the
+tenth build's own figures stay in the table.
+
+The partition's slew misses are nets that detailed routing detoured in the
+context array to three to six times their span (up to 220 vias), after
+global routing had loaded M3 to 58% and M6 to 21% (design review L20). With
+the global router's adjustments set layer by layer (0.45, 0.35, 0.25, 0.15,
+0.10 on M2 to M6, now the partition's setting, with the repair stage on the
+global routes off), detailed routing of the sixth build's tree converged in
+10 passes instead of 17, and sign-off's checks read setup -2.38 ps on 2
+endpoints, hold -0.42 ps on one scan link and 152 slew pins at SS, against
+-34.2 ps, +0.05 ps and 184 (run record "sve_port, global routes moved up:
+the layer adjustments"). That build is not the top's partition, since the
+top's views and sign-off stand on the sixth build. The figures come from the
+runs recorded in [runs/](runs/index.rst), each on the commit that the run
+names.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Descriptor rate per port, one service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
-| Partition setup at SS, routed, derated | 0 | -34.2 ps on 4 endpoints in the sixth build; +15.3 ps in the fifth | partition's sixth build, sign-off checks without drc, 9352796; fifth build's sign-off run |
-| Partition hold, every mode and corner | 0 | +0.05 ps (+4.8 ps in the fifth build) | the same runs |
-| Partition slew at SS | at most 90 ps | 184 pins over, worst 476 ps (228 in the fifth build, 1,071 in the fourth) | the same runs |
+| Partition setup at SS, routed, derated | 0 | -34.2 ps on 4 endpoints in the sixth build; +15.3 ps in the fifth; -2.38 ps on 2 endpoints with the layer adjustments | partition's sixth build, sign-off checks without drc, 9352796; fifth build's sign-off run; build with the layer adjustments, sign-off checks without drc, cc54465 |
+| Partition hold, every mode and corner | 0 | +0.05 ps (+4.8 ps in the fifth build; -0.42 ps on one scan link with the layer adjustments) | the same runs |
+| Partition slew at SS | at most 90 ps | 184 pins over, worst 476 ps (228 in the fifth build, 1,071 in the fourth; 152 with the layer adjustments) | the same runs |
 | Partition IR drop | at most 0.4% | 0.444% (VDD), 0.40% (VSS) (0.39% and 0.42% in the fifth build) | the same runs |
 | Partition clock pin slew at TT | at most 60 ps | pass (103.0 ps on 63 pins in the fifth build) | the same runs |
 | Partition equivalence and RTL comparison | every register equal | 14,051 of 14,051 registers, all macro inputs | the same run |
@@ -133,11 +163,11 @@ that the run names.
 | Partition power (workload) | reported | 75.65 mW (73.21 mW in the fifth build) | the same runs |
 | Partition global routing overflow | none | 0, at 39.7% use | fifth build |
 | Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
-| Top setup at SS, routed, derated | 0 | -33.7 ps on 1,017 of 22,291 endpoints, all south inputs; output setup passes (-173.1 ps on `scan_out[1]` before) | top, tenth build, sign-off checks without drc, b97997e |
-| Top hold, every mode and corner | 0 | -29.7 ps at FF (334 endpoints, the south registers into the partitions' descriptor pins); SS passes (-5.5 ps before) | the same run |
+| Top setup at SS, routed, derated | 0 | -33.7 ps on 1,017 of 22,291 endpoints, all south inputs; output setup passes (-173.1 ps on `scan_out[1]` before); passes after the south window ECO | top, tenth build, sign-off checks without drc, b97997e; the ECO on it, 31c7270 (record "sve_top, south window ECO") |
+| Top hold, every mode and corner | 0 | -29.7 ps at FF (334 endpoints, the south registers into the partitions' descriptor pins); SS passes (-5.5 ps before); after the south window ECO -1.47 ps at SS on one endpoint, FF passing, or after a further pass -3.27 ps at FF on 16, SS passing | the same runs |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | both pass (pin slew 96.3 ps on 2 pins before) | the same run |
 | Top IR drop | at most 1.6% | 1.01% (7.05 mV) with each partition drawing 75.65 mW, 618.28 mW in all | the same run |
-| Top slew at SS | at most 90 ps | 7 pins over, all `rpt_data` output ports, worst 174.2 ps (76 pins, worst 345 ps before) | the same run |
+| Top slew at SS | at most 90 ps | 7 pins over, all `rpt_data` output ports, worst 174.2 ps (76 pins, worst 345 ps before); passes after the south window ECO | the same runs |
 | Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 23 passes, 548.5 mm | top, tenth build, b97997e |
 | Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
