@@ -480,4 +480,6 @@ Findings from layout
      - Run record "sve_top, south window ECO": setup passes at every corner
        and mode, hold at FF passes and slew passes at sign-off; hold at SS
        read -1.47 ps on one endpoint, and routing five corner-spacing
-       markers that the held routing had not reported.
+       markers that the held routing had not reported. With those markers'
+       nets routed again and a flavour pass: routing and hold at SS pass,
+       hold at FF -3.27 ps on 16 endpoints into partition 6. Open

@@ -160,7 +160,15 @@ jobs; drc, the benches, coverage, mutants, gatesim and the record not run):
      - pass
      - pass
 
-(power, ir, routing, clocks and the rest: see the end of this record)
+The run's other checks: power (75.70 mW), routing, clocks, sdc,
+constrained and exceptions pass; ir fails, VDD 0.447% (3.13 mV at
+``clkbuf_leaf_16_core_clk_root``) and VSS 0.406% against 0.4%, as on the
+sixth build (0.444% and 0.40%), since this build, like the sixth, did not
+move its clock buffers apart in rounds. It ended ``SIGNOFF FAIL
+sve_port_flow20 (not signed off): 17 passed; failed: ir, slack, electrical;
+not applicable: antenna; not run: bench, coverage, mutants, gatesim, rtl,
+crossings, frozen, drc, rebuilt, levels, goals, faults, record``. The worst
+setup path is in ``runs/excerpts/sve_port_layers_setup_SS.txt``.
 
 Result
 ------

@@ -220,9 +220,22 @@ Sign-off's checks on these files (same list):
   partition (``gen_port[6].u_south.port_desc_data[60]`` to
   ``gen_port[6].u_port/desc_data[60]``), both modes;
 - electrical: 13 of 13 pass;
+- routing passes: the five corner-spacing markers are gone;
 - lock, size, placement, structure, design, grid, equiv, crossings,
-  parasitics, corners, macros: pass;
-- (routing, power, ir, lvs and the rest: see the end of this record).
+  parasitics, corners, macros, power, lvs, ir, exceptions, clocks,
+  constrained, sdc: pass;
+- levels fails (no run of the partition's own has judged the sixth
+  partition's GDS whole) and goals stops on the bench figure, which this
+  run did not measure.
+
+The run ended ``SIGNOFF FAIL sve_top_flow22 (not signed off): 20 passed;
+failed: slack, levels, goals; not applicable: antenna; not run: bench,
+coverage, mutants, gatesim, rtl, frozen, drc, rebuilt, faults, record``
+(figures: setup_slack_ns=0.000525, hold_slack_ns=-0.003274, power 13.079 mW
+at the top's own cells). drc was not run on the ECO's files. The worst
+path is in ``runs/excerpts/sve_top_south_eco_hold_FF.txt``, and the second
+attempt's in ``runs/excerpts/sve_top_south_eco_hold_SS.txt``. Layout
+picture: ``runs/pictures/sve_top_south_eco_6_final.png``.
 
 Why 281 endpoints read setup under 0.5 ps after the second held routing,
 where the first read +1.3 ps at worst, was not isolated; the rerouted trunk

@@ -568,6 +568,6 @@ Overflow and DRC counts come from global and detailed routing.
      - 0
      - -3.27 ps (FF, 16 endpoints); SS passes
      - not run
-     - see the record
+     - routing check passes; drc not run
      - not read
      - 2026-12-28-top-south-eco

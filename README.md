@@ -131,8 +131,10 @@ the pin and halfway to their drivers. At sign-off (checks without drc) it
 passes setup at every corner and mode, hold at FF and slew, for the first
 time at the top; hold at SS missed by 1.47 ps on one endpoint, and its held
 routing left five corner-spacing markers. Routing those markers' nets again
-and a flavour pass then passed hold at SS but missed hold at FF by 3.27 ps
-on 16 endpoints into partition 6 (run record "sve_top, south window ECO").
+and a flavour pass then passed hold at SS and routing but missed hold at FF
+by 3.27 ps on 16 endpoints into partition 6; that run ended SIGNOFF FAIL
+with 20 checks passing (lvs, ir, power and clocks among them) and slack,
+levels and goals failing (run record "sve_top, south window ECO").
 The ECO stays off by default (`TOP_ECO=1`) until it ends clean, and the
 tenth build's own figures stay in the table.
 
