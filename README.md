@@ -233,6 +233,7 @@ The project needs the tools of this machine's image, on the path:
 | `make port-cts`, `make port-route`, `make port-final`, `make port-views` | The partition's clock tree, routing, GDS, and its views written one corner a session |
 | `make port-eco-signoff` | The routed partition's flavours swapped once more against sign-off's own parasitics of its final database, then its report, netlist, parasitics and GDS written again. With `PORT_ECO_ROUTE=1`, a buffer and size ECO against those parasitics comes first, with the changed nets routed again; its routing did not converge on the sixth build, so it is off by default |
 | `make top-cts`, `make top-route`, `make top-final`, `make top-bumps` | The same for the top, and the bumps' feed points for sign-off |
+| `make top-eco` | The south window ECO on the routed top against sign-off's own parasitics of its final database (`flow/scripts/top_south_eco.tcl`: the south taps delayed by the stages in the top's settings, hold buffers at the south endpoints, buffers on output ports over the slew limit), its nets routed with every other wire held, then a flavour pass on the new extraction and the final files again. `TOP_ECO=1` puts it ahead of `make top-bumps`; off by default, since no run of it has yet ended clean |
 | `make port-check` | The floorplan and scan check on the placed partition |
 | `make early-port`, `make early-top` | `signoff run --early` on the placed partition and the synthesized top |
 | `make scan-shift-port`, `make scan-shift-top` | A pseudo-random sequence shifted through every scan chain of the final netlist in Verilator, with each chain's length. `SCAN_PORT_DB=` and `SCAN_TOP_DB=` take another database, such as a placed one |
