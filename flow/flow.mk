@@ -175,15 +175,33 @@ top-final: top-route
 # Buffer and size ECO on the routed, filled top against sign-off's own
 # parasitics of the same database, the changed nets routed with every other
 # wire held (flow/scripts/eco_route_stage.tcl with SVE_ECO_UNROUTE=held),
-# then the final report, netlist, parasitics and GDS; then, on sign-off's
-# parasitics of that database, the south hold buffers' flavours once more
-# (flow/scripts/top_south_swaps.tcl, no routing) and the final files again.
-# The edit is the south window ECO (SVE_ECO_EDIT_TCL in the top's settings).
-# Done once for each routed database. Off by default (TOP_ECO=1 runs it
-# ahead of the bumps).
-TOP_ECO ?= 0
+# then the final report, netlist, parasitics and GDS. The edit is the south
+# window ECO (SVE_ECO_EDIT_TCL in the top's settings: the south taps delayed
+# by stages read off the measured window, hold buffers, port buffers).
+# The held router checks no corner spacing against the held wires, and the
+# tenth top's ECOs left 3 to 6 such markers at sign-off's routing check: the
+# check runs on the result, and while it fails, the nets of its markers are
+# released and the held routing runs again (flow/scripts/eco_marker_seeds.py,
+# eco_held_stage.tcl), up to TOP_ECO_MARKER_ROUNDS times; the stage fails if
+# markers are left. Then, on sign-off's parasitics of that database, the
+# south hold buffers' flavours once more (flow/scripts/top_south_swaps.tcl,
+# no routing) and the final files again. Done once for each routed database.
+# TOP_ECO=1 (the default) runs it ahead of the bumps.
+TOP_ECO ?= 1
 TOP_ECO_OUT ?= build/eco/sve_top
 TOP_ECO_DONE = $(call results,sve_top)/eco_route.done
+TOP_ECO_MARKER_ROUNDS := 2
+
+top_eco_markers = round=0; \
+	while ! signoff run signoff/sve_top.toml --only routing -j 3 --out $(TOP_ECO_OUT)/routing$$round; do \
+	  [ $$round -lt $(TOP_ECO_MARKER_ROUNDS) ] || { echo "top-eco: FAIL routing markers left after $$round rounds" >&2; exit 1; }; \
+	  python3 flow/scripts/eco_marker_seeds.py $(TOP_ECO_OUT)/routing$$round/routing/violations.txt \
+	    $(call reports,sve_top)/eco_held_released.txt $(TOP_ECO_OUT)/markers$$round.txt || exit 1; \
+	  $(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/eco_held_stage.tcl RUN_LOG_NAME_STEM=eco_held_markers$$round \
+	    NUM_CORES=$(ECO_THREADS) SVE_ECO_RELEASE_SEED=$(TOP_ECO_OUT)/markers$$round.txt || exit 1; \
+	  $(call orfs,sve_top) do-6_report do-gds || exit 1; \
+	  round=$$((round + 1)); \
+	done
 
 top-eco: top-final
 	$(call fresh,$(TOP_ECO_DONE),$(call results,sve_top)/5_route.odb) { \
@@ -191,6 +209,7 @@ top-eco: top-final
 	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_route \
 		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/route/parasitics SVE_ECO_UNROUTE=held && \
 	$(call orfs,sve_top) do-6_report do-gds && \
+	( $(top_eco_markers) ) && \
 	signoff run signoff/sve_top.toml --only parasitics -j 3 --out $(TOP_ECO_OUT)/swap && \
 	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/top_south_swaps.tcl RUN_LOG_NAME_STEM=south_swaps \
 		SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/swap/parasitics && \

@@ -15,6 +15,27 @@ if {[info exists ::env(ADDITIONAL_LEFS)]} {
 }
 read_def $::env(RESULTS_DIR)/eco_held_spliced.def
 
+# A database read from DEF has no global connection rules, and a later ECO
+# on it joined none of its new cells to the supplies (123 hold buffers and
+# every filler on a second ECO of the tenth top): the rules of the levels'
+# grid scripts are declared again, and no supply pin may stay on no net
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set loose 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  puts "eco_held_finish: $loose supply pins on no supply net"
+  exit 1
+}
+
 # Every signal net with two pins or more has wires
 set open 0
 foreach net [[ord::get_db_block] getNets] {

@@ -87,6 +87,31 @@ if release_path:
     released = {line.strip() for line in open(release_path) if line.strip()}
     say(f"{len(released)} nets released from holding ({release_path})")
 
+# The shapes of a wire as (x1, y1, x2, y2, layer), a via as a point on
+# each of its two layers
+def wire_boxes(wire):
+    result = []
+    itr = odb.dbWirePathItr()
+    itr.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while itr.getNextPath(path):
+        while itr.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = item.getViaXY()
+                for layer in (via.getBottomLayer(), via.getTopLayer()):
+                    if layer.getType() == "ROUTING":
+                        result.append((x, y, x, y, layer.getName()))
+            else:
+                box = item.getBox()
+                result.append((box.xMin(), box.yMin(), box.xMax(), box.yMax(), item.getTechLayer().getName()))
+    return result
+
+
+own_guides = {}
+
 # Hold every routed signal net: its wire's shapes become special boxes
 held = 0
 boxes = 0
@@ -96,6 +121,9 @@ for net in block.getNets():
         continue
     wire = net.getWire()
     if wire is not None and net.getName() in released:
+        # A released net that the stage's global routing did not route again
+        # has no guide of its own: its old wire's shapes stand in for one
+        own_guides[net.getName()] = wire_boxes(wire)
         odb.dbWire.destroy(wire)
         wire = None
     if wire is None:
@@ -160,6 +188,8 @@ if guides:
     die = block.getDieArea()
     grown_path = os.path.join(reports, "eco_held_grown.guide")
     kept = 0
+    written = set()
+    gcell_size = 0
     with open(guides) as source, open(grown_path, "w") as out:
         lines = iter(source)
         for line in lines:
@@ -174,9 +204,13 @@ if guides:
                     break
                 x1, y1, x2, y2, layer = item.split()
                 rects.append((int(x1), int(y1), int(x2), int(y2), layer))
+            for x1, y1, x2, y2, layer in rects:
+                if layer != "M1" and not gcell_size:
+                    gcell_size = min(x2 - x1, y2 - y1)
             if name not in wanted:
                 continue
             kept += 1
+            written.add(name)
             out.write(f"{name}\n(\n")
             seen = set()
             for x1, y1, x2, y2, layer in rects:
@@ -198,6 +232,29 @@ if guides:
                 if layer not in layers:
                     out.write(f"{x1} {y1} {x2} {y2} {layer}\n")
             out.write(")\n")
+        # Released nets without a guide of their own: their old wire's
+        # shapes, widened to the gcells around them and repeated on the
+        # layers next to theirs, as above
+        gcell = int(env.get("SVE_ECO_GCELL", "0")) or gcell_size
+        for name in sorted(wanted - written):
+            if name not in own_guides:
+                continue
+            kept += 1
+            out.write(f"{name}\n(\n")
+            seen = set()
+            for x1, y1, x2, y2, layer in own_guides[name]:
+                pad = (grow + 1) * gcell
+                box = (max(die.xMin(), x1 - pad), max(die.yMin(), y1 - pad),
+                       min(die.xMax(), x2 + pad), min(die.yMax(), y2 + pad))
+                index = routing.index(layer)
+                near = [routing[i] for i in (index - 1, index, index + 1) if low <= i <= high] or [layer]
+                for name_layer in near:
+                    key = box + (name_layer,)
+                    if key not in seen:
+                        seen.add(key)
+                        out.write(f"{box[0]} {box[1]} {box[2]} {box[3]} {name_layer}\n")
+            out.write(")\n")
+            say(f"{name}: guides from its old wire")
     if kept != len(wanted):
         fail(f"{guides} has guides for {kept} of the {len(wanted)} nets to route")
     design.evalTclString(f"read_guides {grown_path}")

@@ -108,6 +108,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Join every cell to the supplies, and fail on a cell that stays without
+# them. A database read back from DEF (the held routing's finish) keeps no
+# global connection rules, so a second ECO on it left its 123 new hold
+# buffers on no supply net (signoff's ir could not count their current), and
+# the rules of the level's grid script are declared again here.
+proc sve_eco_supplies {} {
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr loose
+        if {$loose <= 5} {
+          utl::warn FLW 983 "eco_route_stage: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+      }
+    }
+  }
+  if {$loose} {
+    utl::error FLW 984 "eco_route_stage: $loose supply pins are on no supply net"
+  }
+}
+
 # Take the wires off every net of a new, resized or moved cell
 proc sve_eco_unroute {nets} {
   set count 0
@@ -142,7 +168,7 @@ if {$unroute_mode eq "held"} {
   # since ending it takes the wires off every net that it routes again
   # (4,627 nets on the partition's sixth build, against 545 changed)
   filler_placement $::env(FILL_CELLS)
-  global_connect
+  sve_eco_supplies
   write_def $::env(RESULTS_DIR)/eco_held_patched.def
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
@@ -214,5 +240,5 @@ if {![design_is_routed]} {
   utl::error FLW 978 "eco_route_stage: nets are left unrouted"
 }
 filler_placement $::env(FILL_CELLS)
-global_connect
+sve_eco_supplies
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -24,6 +24,15 @@ for {set round 1} {$round <= $::env(SVE_GRT_REPAIR_ROUNDS) && $before > 0} {incr
   repair_design_helper
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_round$round.rpt
+  # With SVE_GRT_REPAIR_FULL = 1 every net is routed again together after
+  # the round, since the incremental routing routes the round's new and
+  # moved nets last, around tracks that the other nets already hold. Off:
+  # from the sixth build's tree it left 167 violations after the round,
+  # against 119 incrementally (run record "sve_port, global routes against
+  # the slew misses")
+  if {[info exists ::env(SVE_GRT_REPAIR_FULL)] && $::env(SVE_GRT_REPAIR_FULL) eq "1"} {
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_full$round.rpt
+  }
   estimate_parasitics -global_routing
   set after [sve_grt_violations]
   utl::info FLW 991 "post_global_route: round $round, $after violations left (were $before)"
@@ -32,3 +41,4 @@ for {set round 1} {$round <= $::env(SVE_GRT_REPAIR_ROUNDS) && $before > 0} {incr
   }
   set before $after
 }
+

@@ -12,8 +12,8 @@
 # such a pair, clkbuf_leaf_15 and clkbuf_leaf_16), so the pairs are counted
 # again after each legalization, for up to six rounds, moving the later
 # buffer of a pair on along its row and back past the earlier one in turn,
-# and the pairs left are reported. The step runs after the tree and again after the last
-# legalization of global routing (flow/scripts/post_global_route.tcl).
+# and the pairs left are reported. The step runs after the tree (flow/scripts/post_cts.tcl) and
+# in the ECO stages after routing (eco_route_stage.tcl, grt_repair_stage.tcl).
 namespace eval sve_spread {}
 
 proc sve_spread::pairs {block pitch} {

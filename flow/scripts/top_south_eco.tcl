@@ -10,12 +10,28 @@
 # partitions missed by up to 29.7 ps at FF. This edit, sourced by
 # eco_route_stage.tcl (SVE_ECO_EDIT_TCL) with sign-off's parasitics read:
 #
-# 1. delays each south tap by buffers in series after its feed buffer
-#    (SVE_TAP_SHIFT, "tap flavour ...; tap flavour ...", BUFx2 of each listed
-#    flavour), which moves every register of the tap alike;
+# 1. delays each south tap by buffers in series after its feed buffer, which
+#    moves every register of the tap alike. SVE_TAP_SHIFT is either a list
+#    ("tap flavour ...; tap flavour ...", BUFx2 of each listed flavour) or
+#    "auto": each tap whose south inputs miss setup at SS gets one BUFx2 a
+#    round, timed again after each round, up to SVE_TAP_SHIFT_ROUNDS rounds,
+#    of the flavour whose delay comes nearest to what the inputs miss from
+#    the margin SVE_SOUTH_ECO_SETUP_MARGIN: RVT over 16 ps, LVT over 12.5 ps,
+#    SLVT below (on the tenth top's tap feeds at SS, an RVT stage moved the
+#    inputs' setup by 17 to 19 ps and an LVT one by 14 ps). A tap stops once
+#    its inputs' setup is positive: a stage added for the last few ps of the
+#    margin took so much of the inputs' hold on that top that 750 endpoints
+#    were left without room for a hold buffer. No stage is added where the
+#    tap's registers' own setup into the partitions would keep less than the
+#    margin and 20 ps;
 # 2. puts hold buffers (SVE_SOUTH_ECO_BUFFER) ahead of each endpoint of a
 #    south register or a south input that misses hold at FF or SS by the
-#    margin SVE_SOUTH_ECO_HOLD_MARGIN, one stage a round, where setup at SS
+#    margin SVE_SOUTH_ECO_HOLD_MARGIN (SVE_SOUTH_ECO_HOLD_MARGIN_WIDE where
+#    setup at SS has 100 ps to spare over its margin, since the ECO's own
+#    routing moves the clock of a tap by a few ps: on the tenth top, 16
+#    paths from port 6's south registers into its partition, with 650 ps of
+#    setup and no hold buffer, missed hold at FF by up to 3.3 ps after the
+#    ECO was routed), one stage a round, where setup at SS
 #    keeps SVE_SOUTH_ECO_SETUP_MARGIN after it (an SLVT stage,
 #    SVE_SOUTH_ECO_FAST_BUFFER, where an RVT one would take too much); then,
 #    at a south input that misses setup and has hold to spare, the hold
@@ -51,22 +67,30 @@ proc ::sve_eco_role {role} {
 # hold buffers move, which needs no routing.
 set swaps_only [expr {[info exists ::env(SVE_SOUTH_ECO_SWAPS_ONLY)] && $::env(SVE_SOUTH_ECO_SWAPS_ONLY) eq "1"}]
 
-# 1. Tap shifts
-set shifted 0
-if {$swaps_only} {
-  set ::env(SVE_TAP_SHIFT) ""
+# A name that no instance has yet: NAME followed by the next free number
+proc ::sve_eco_free_name {block prefix counter} {
+  upvar $counter n
+  while {[$block findInst "$prefix[incr n]"] ne "NULL"} {}
+  return "$prefix$n"
 }
-foreach item [split $::env(SVE_TAP_SHIFT) ";"] {
-  set item [string trim $item]
-  if {$item eq ""} {
-    continue
-  }
-  set tap [lindex $item 0]
+
+# Insert one BUFx2 of FLAVOUR after the feed buffer of TAP
+proc ::sve_eco_tap_stage {block tap flavour} {
   set feed [$block findInst "clktap_${tap}_feed"]
   if {$feed eq "NULL"} {
     utl::error FLW 1101 "top_south_eco: no feed buffer clktap_${tap}_feed"
   }
-  set out [$feed findITerm Y]
+  set master [[ord::get_db] findMaster "BUFx2_ASAP7_75t_$flavour"]
+  if {$master eq "NULL"} {
+    utl::error FLW 1102 "top_south_eco: no BUFx2 of flavour $flavour"
+  }
+  # The newest stage drives the tap's registers
+  set n 0
+  set driver $feed
+  while {[$block findInst "clktap_${tap}_shift[expr {$n + 1}]"] ne "NULL"} {
+    set driver [$block findInst "clktap_${tap}_shift[incr n]"]
+  }
+  set out [$driver findITerm Y]
   set net [$out getNet]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -75,26 +99,81 @@ foreach item [split $::env(SVE_TAP_SHIFT) ";"] {
     }
   }
   set box [$feed getBBox]
-  set n 0
-  foreach flavour [lrange $item 1 end] {
-    set master [[ord::get_db] findMaster "BUFx2_ASAP7_75t_$flavour"]
-    if {$master eq "NULL"} {
-      utl::error FLW 1102 "top_south_eco: no BUFx2 of flavour $flavour"
+  set name "clktap_${tap}_shift[incr n]"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set new [odb::dbNet_create $block "${name}_net"]
+  $new setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new
+}
+
+# Worst slack of a search, or 1e9 where no path is found
+proc ::sve_eco_worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# 1. Tap shifts
+set shifted 0
+if {$swaps_only} {
+  set ::env(SVE_TAP_SHIFT) ""
+}
+if {[string trim $::env(SVE_TAP_SHIFT)] eq "auto"} {
+  set rounds [expr {[info exists ::env(SVE_TAP_SHIFT_ROUNDS)] ? $::env(SVE_TAP_SHIFT_ROUNDS) : 3}]
+  set margin [expr {double($::env(SVE_SOUTH_ECO_SETUP_MARGIN))}]
+  set inputs [get_ports {desc_valid[*] desc_data[*]}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    ::sve_eco_role slow
+    set added 0
+    for {set k 0} {[$block findInst "clktap_south${k}_regs_feed"] ne "NULL"} {incr k} {
+      set regs {}
+      foreach cell [all_registers -cells] {
+        if {[string match "gen_port?${k}?.u_south.*" [get_full_name $cell]]} {
+          lappend regs $cell
+        }
+      }
+      if {![llength $regs]} {
+        utl::error FLW 1116 "top_south_eco: tap south${k}_regs has no south register of port $k"
+      }
+      set in_setup [::sve_eco_worst -from $inputs -to $regs -corner WC -path_delay max]
+      set out_setup [::sve_eco_worst -from $regs -corner WC -path_delay max]
+      set need [expr {$margin - $in_setup}]
+      if {$in_setup >= 0.0} {
+        continue
+      }
+      if {$out_setup < $margin + 20.0} {
+        utl::warn FLW 1117 [format "top_south_eco: tap south%d_regs misses %.1f ps of input setup, but its registers' own setup (%.1f ps) leaves no room" $k $need $out_setup]
+        continue
+      }
+      set flavour [expr {$need > 16.0 ? "R" : ($need > 12.5 ? "L" : "SL")}]
+      ::sve_eco_tap_stage $block south${k}_regs $flavour
+      utl::info FLW 1118 [format "top_south_eco: round %d, tap south%d_regs input setup %.1f ps, one %s stage added" $round $k $in_setup $flavour]
+      incr added
+      incr shifted
     }
-    set name "clktap_${tap}_shift[incr n]"
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set new [odb::dbNet_create $block "${name}_net"]
-    $new setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $new
+    if {!$added} {
+      break
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new
-    set net $new
-    incr shifted
+  }
+} else {
+  foreach item [split $::env(SVE_TAP_SHIFT) ";"] {
+    set item [string trim $item]
+    if {$item eq ""} {
+      continue
+    }
+    foreach flavour [lrange $item 1 end] {
+      ::sve_eco_tap_stage $block [lindex $item 0] $flavour
+      incr shifted
+    }
   }
 }
 utl::info FLW 1103 "top_south_eco: $shifted buffers in the south taps' feeds"
@@ -108,6 +187,10 @@ foreach cell [all_registers -cells] {
 }
 set south_inputs [get_ports {desc_valid[*] desc_data[*]}]
 set hold_margin [expr {double($::env(SVE_SOUTH_ECO_HOLD_MARGIN))}]
+set wide_margin $hold_margin
+if {[info exists ::env(SVE_SOUTH_ECO_HOLD_MARGIN_WIDE)] && $::env(SVE_SOUTH_ECO_HOLD_MARGIN_WIDE) ne ""} {
+  set wide_margin [expr {double($::env(SVE_SOUTH_ECO_HOLD_MARGIN_WIDE))}]
+}
 set setup_margin [expr {double($::env(SVE_SOUTH_ECO_SETUP_MARGIN))}]
 set hold_master $::env(SVE_SOUTH_ECO_BUFFER)
 set fast_master $::env(SVE_SOUTH_ECO_FAST_BUFFER)
@@ -153,12 +236,17 @@ proc ::sve_eco_measure {} {
 }
 
 set made 0
+set inserted 0
 for {set round 1} {$round <= ($swaps_only ? 0 : 4)} {incr round} {
   lassign [::sve_eco_measure] hold setup
   set fixes {}
   set short 0
   dict for {pin slack} $hold {
-    if {$slack >= $hold_margin} {
+    set target $hold_margin
+    if {[dict exists $setup $pin] && [dict get $setup $pin] >= $setup_margin + 100.0} {
+      set target $wide_margin
+    }
+    if {$slack >= $target} {
       continue
     }
     incr short
@@ -193,7 +281,8 @@ for {set round 1} {$round <= ($swaps_only ? 0 : 4)} {incr round} {
     }
     insert_buffer -buffer_cell $master -load_pins $::sve_eco_pins($pin) \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name "south_eco[incr made]" -net_name "south_eco${made}_net"
+      -buffer_name [::sve_eco_free_name $block south_eco made] -net_name "south_eco${made}_net"
+    incr inserted
   }
 }
 
@@ -262,11 +351,12 @@ set worst_hold 1e9
 dict for {pin slack} $hold { set worst_hold [expr {min($worst_hold, $slack)}] }
 set worst_setup 1e9
 dict for {pin slack} $setup { set worst_setup [expr {min($worst_setup, $slack)}] }
-utl::info FLW 1108 [format "top_south_eco: %d hold buffers; south paths now hold %.1f ps, setup %.1f ps in this view" $made $worst_hold $worst_setup]
+utl::info FLW 1108 [format "top_south_eco: %d hold buffers; south paths now hold %.1f ps, setup %.1f ps in this view" $inserted $worst_hold $worst_setup]
 
 # 3. Buffers at the output ports over the slew limit
 ::sve_eco_role slow
 set ports 0
+set port_id 0
 set text ""
 if {!$swaps_only} {
   set text [sta::redirect_string_begin; report_check_types -max_slew -violators -corner WC; sta::redirect_string_end]
@@ -298,18 +388,19 @@ foreach line [split $text "\n"] {
   set mx [expr {([$dbox xMin] + $px) / 2}]
   set my [expr {([$dbox yMin] + $py) / 2}]
   incr ports
-  set feed [odb::dbNet_create $block "port_eco${ports}_feed"]
-  set mid_net [odb::dbNet_create $block "port_eco${ports}_mid"]
+  set id [::sve_eco_free_name $block port_eco port_id]
+  set feed [odb::dbNet_create $block "${id}_feed"]
+  set mid_net [odb::dbNet_create $block "${id}_mid"]
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $feed
   }
-  set mid [odb::dbInst_create $block $port_master "port_eco${ports}_half"]
+  set mid [odb::dbInst_create $block $port_master "${id}_half"]
   $mid setLocation $mx $my
   $mid setPlacementStatus PLACED
   [$mid findITerm A] connect $feed
   [$mid findITerm Y] connect $mid_net
-  set last [odb::dbInst_create $block $port_master "port_eco${ports}"]
+  set last [odb::dbInst_create $block $port_master $id]
   $last setLocation $px $py
   $last setPlacementStatus PLACED
   [$last findITerm A] connect $mid_net

@@ -181,17 +181,21 @@ export SVE_ECO_HOLD_MARGIN = 5
 # south taps on the placement estimate of the trunk, which the routed trunk
 # missed by up to 12 ps a stage: at sign-off the tenth build's south
 # registers of port 0 were clocked 30.5 ps earlier than estimated and the
-# partition pins of port 5 34.4 ps later. Each tap is delayed by the BUFx2
-# stages listed (flavours R, L, SL, about 19, 16 and 13 ps at SS), read off
-# the tenth build's sign-off parasitics so that its inputs' setup and hold
-# windows both open; a rebuilt top needs them read again (run record
-# "sve_top, south window ECO"). Then hold buffers go at the south endpoints
-# that miss hold by the margin, and two buffers on each output port over the
-# slew limit.
+# partition pins of port 5 34.4 ps later. Each tap is delayed by BUFx2
+# stages chosen on the routed database's own sign-off parasitics (auto: one
+# stage a round while the tap's inputs miss setup at SS, its flavour by what
+# they miss; an RVT stage moved them by 17 to 19 ps, an LVT one by 14 ps),
+# so that a rebuilt top gets its own shifts. On the tenth build it chose
+# R R, R L, R SL, R SL, R R, R R, R L and R R for taps 0 to 7 (run record
+# "sve_top, south window ECO made by the flow"). Then hold buffers go at the
+# south endpoints that miss hold by the margin, or by the wide margin where
+# setup has 100 ps to spare (the ECO's own routing moved such paths by up to
+# 3.3 ps), and two buffers on each output port over the slew limit.
 export SVE_ECO_EDIT_TCL = flow/scripts/top_south_eco.tcl
-export SVE_TAP_SHIFT = south0_regs R L; south1_regs R SL; south2_regs R; south3_regs SL SL; south4_regs R L; south5_regs R SL; south6_regs R SL; south7_regs R SL
+export SVE_TAP_SHIFT = auto
 export SVE_SOUTH_ECO_BUFFER = BUFx2_ASAP7_75t_R
 export SVE_SOUTH_ECO_FAST_BUFFER = BUFx2_ASAP7_75t_SL
 export SVE_SOUTH_ECO_HOLD_MARGIN = 3
+export SVE_SOUTH_ECO_HOLD_MARGIN_WIDE = 8
 export SVE_SOUTH_ECO_SETUP_MARGIN = 5
 export SVE_PORT_ECO_BUFFER = BUFx6f_ASAP7_75t_L
