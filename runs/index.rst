@@ -571,3 +571,14 @@ Overflow and DRC counts come from global and detailed routing.
      - routing check passes; drc not run
      - not read
      - 2026-12-28-top-south-eco
+   * - South window ECO, fourth and fifth passes (the top's build)
+     - sve_top
+     - c3c4e5c
+     - routed, sign-off checks without drc
+     - pass
+     - 0
+     - pass
+     - 0
+     - 0 markers
+     - see record
+     - 2026-12-28-top-flow-eco

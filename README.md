@@ -20,6 +20,19 @@ The RTL, its reference model and testbench, the constraints and the flow
 are in place at both levels, and both levels have been taken to a routed
 GDS. Nothing is signed off yet.
 
+Latest: the top's build is now the tenth top with its south window ECO
+taken two passes further (hold buffers to an 8 ps margin where setup has
+room, the held router's corner-spacing markers routed again, supplies
+joined). Its sign-off checks without drc pass 21 checks, slack at every
+corner and mode, slew, IR, routing and LVS among them, and fail only levels
+(the partition has no passing run) and goals (bench not run); its whole run
+had not ended when this was written. `make top-eco` now chooses the tap
+shifts itself and runs by default; on the tenth top it passed slack and slew
+but left 3 corner-spacing markers after one marker round. The partition's
+slew stays open after a sixth attempt at its global routes (run record
+"sve_top, south window ECO made by the flow"). The table below still gives
+the earlier figures for the top's setup, hold and slew rows.
+
 The partition was built a fifth time with the layout review's fixes: a macro
 grid for the IR-drop limit, a clock root at the pin, clock gates that drive
 their registers directly, LVT clock buffers, a buffered enable tree for the
