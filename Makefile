@@ -162,18 +162,24 @@ flow-ci: port-gate port-gate-fails port-check port-check-fails early-port
 	$(MAKE) --no-print-directory early-top TOP_VIEWS=port-views-placed
 
 # Sign-off of both levels
-# Build both levels to GDS, then run the sign-off command at each level and
-# the project's own checks of the final layout. The partition's flavours are
-# swapped once more against sign-off's own parasitics before its views are
-# written, after a buffer ECO with PORT_ECO_ROUTE=1 (port-eco-signoff).
-# Each step runs even when an
-# earlier one failed, and the target fails if any did.
+# Build both levels to GDS, then write the hand-off views (which sign-off
+# compares with the committed ones in views/), then run the sign-off command
+# at each level and the project's own checks of the final layout. The
+# partition's flavours are swapped once more against sign-off's own
+# parasitics before its views are written, after a buffer ECO with
+# PORT_ECO_ROUTE=1 (port-eco-signoff). The sign-off runs take
+# SIGNOFF_RUN_THREADS threads each, one level after the other. Each step
+# after the views runs even when an earlier one failed, and the target fails
+# if any did.
+SIGNOFF_RUN_THREADS := 8
+
 signoff:
 	$(MAKE) --no-print-directory port-views
 	$(MAKE) --no-print-directory top-bumps
+	$(MAKE) --no-print-directory handoff
 	@failed=0; \
-	for step in "signoff run signoff/sve_port.toml -j $(SIGNOFF_THREADS)" \
-	            "signoff run signoff/sve_top.toml -j $(SIGNOFF_THREADS)" \
+	for step in "signoff run signoff/sve_port.toml -j $(SIGNOFF_RUN_THREADS)" \
+	            "signoff run signoff/sve_top.toml -j $(SIGNOFF_RUN_THREADS)" \
 	            "$(MAKE) --no-print-directory scan-shift-port" \
 	            "$(MAKE) --no-print-directory scan-shift-top" \
 	            "$(MAKE) --no-print-directory four-state" \

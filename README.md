@@ -239,7 +239,7 @@ The project needs the tools of this machine's image, on the path:
 | Command | What it does |
 |---|---|
 | `make ci` | The checks of every landing (CI's test command): the model's tests, signoff's lock, design, bench, coverage and mutant checks at both levels, the partition through placement with the floorplan check, and `signoff --early` at both levels |
-| `make signoff` | Both levels from RTL to GDS, then `signoff run` at each level, the scan shift at both levels, the four-state simulation and the layout checks. Every step runs, and the target fails if any step did |
+| `make signoff` | Both levels from RTL to GDS, then the hand-off views (`make handoff`), then `signoff run` at each level (8 threads each), the scan shift at both levels, the four-state simulation and the layout checks. Every step after the views runs, and the target fails if any step did |
 | `make model-test` | The reference model's unit tests, and a check that `tests/cases/` matches its generator |
 | `make function-port`, `make function-top` | signoff's lock, design, bench, coverage and mutants at one level |
 | `make port-place`, `make top-place` | A level from RTL through detailed placement, in `build/flow/` |
