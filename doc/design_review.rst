@@ -462,7 +462,14 @@ Findings from layout
        adjustments": detailed routing from 35,358 violations to 0 in 10
        passes (45,282 and 17 before); the flow's extraction after the swaps
        reads setup -2.4 ps and 152 slew pins against -34.2 ps and 184.
-       Stronger adjustments (M2 0.55, M3 0.45) overflowed. Open
+       Stronger adjustments (M2 0.55, M3 0.45) overflowed. Run record
+       "sve_top, south window ECO made by the flow" (partition's global
+       routes): the sign-off violators' guides are detoured already (419 um
+       of guides for a net of 40.9 um half-perimeter); after the stage's
+       repairs and one round, 414 and 119 violations by the flow's estimate
+       with these settings, 414 and 167 with every net routed again after
+       the round, 102 and 273 resistance-aware; CUGR stopped (RSZ-0074).
+       Open
    * - L21
      - Serious. The top's tree stage balanced the south taps and sized the
        south inputs' hold buffers on its estimate of the trunk, which the
@@ -482,4 +489,13 @@ Findings from layout
        read -1.47 ps on one endpoint, and routing five corner-spacing
        markers that the held routing had not reported. With those markers'
        nets routed again and a flavour pass: routing and hold at SS pass,
-       hold at FF -3.27 ps on 16 endpoints into partition 6. Open
+       hold at FF -3.27 ps on 16 endpoints into partition 6. Run record
+       "sve_top, south window ECO made by the flow": hold buffers to an 8 ps
+       margin where setup has 100 ps to spare, the markers' nets routed
+       again and the supplies joined; sign-off without drc (``top23b``)
+       passes slack at every corner and mode (setup +0.51 ps at SS, hold
+       +0.011 ps at SS and +2.88 ps at FF), slew, routing, grid and IR.
+       ``make top-eco`` (shifts chosen from the measured setup) passed slack
+       and slew on a copy and left 3 markers after one marker round.
+       Closed on the current build by sign-off without drc; its whole run
+       had not ended when this was written

@@ -48,7 +48,8 @@ This database is now the top's build in ``build/flow``. It was made by the
 ECO scripts with the hand list of tap shifts of the earlier record and two
 further passes, not by one ``make top-eco``, which now chooses the shifts
 itself; its whole sign-off run (with drc, benches and record) was started
-and had not ended when this was written.
+and had not ended when this was written. Layout picture:
+``runs/pictures/sve_top_flow_eco_6_final.png``.
 
 Partition: global routes against the slew misses
 ------------------------------------------------
