@@ -606,121 +606,67 @@ Open items
 ----------
 
 The block is not signed off, because neither level has had a sign-off run
-that ends SIGNOFF PASS. The pending list of the sign-off configuration held
-these rows when this was written, each quoted as it stands.
+that ends SIGNOFF PASS. The sign-off configuration's pending list held these
+rows when this was written (commit 1e31b28); the list itself gives each
+row's full text, with its attempts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 22 52 26
 
    * - Row
-     - Figure and cause
+     - Figure and what limits it
+     - Run record
    * - ``sve_port:slack:setup/*``
-     - -34.2 ps at SS in functional mode on 4 of 30,078 endpoints (90.7 ps in
-       all), u_pipe/ctx_wr_service[3] to the clone enable
-       u_context/g_service[22].u_gate/u_icg_clone18/ENA and the context read
-       multiplexer (u_pipe/b_fdv_max_read): routing detoured the enable
-       branches in the crowded context array (a branch of 42 um span ran 231
-       um with 114 vias, 195 ps on one stage); the fifth build passed at +15.3
-       ps (run record "sve_port, sixth build"); the buffer ECO after routing
-       reads +6.7 ps in its own view before routing, and its routing has not
-       converged (run record "sve_port, buffer ECO after routing")
+     - -34.2 ps at SS in functional mode on 4 of 30,078 endpoints in the
+       partition's current (sixth) build; best -2.38 ps on 2 endpoints with
+       the global router's layer adjustments, the partition's settings now.
+       The clone enables and the context read multiplexer after routing,
+       which flavour swaps no longer reach
+     - "sve_port, sixth build"; "sve_port, global routes moved up: the layer
+       adjustments"
    * - ``sve_port:electrical:slew/*``
-     - 184 pins over the 90 ps slew limit at SS (91 at TT, 80 at FF), worst
-       476 ps at wire31770/A: nets that routing detoured to several times
-       their span in the context array; the repair round after global routing
-       took the estimate from 303 to 181, and sign-off reads 184 (228 in the
-       fifth build) (run record "sve_port, sixth build"). Third attempt, a
-       buffer ECO after routing against sign-off's parasitics: repaired in its
-       own view, but its detailed routing had not converged after seven passes
-       (9,689 violations), so no routed result exists (run record "sve_port,
-       buffer ECO after routing")
+     - 184 pins over 90 ps at SS, worst 476 ps; best 152 pins. Nets that
+       detailed routing detoured to three to six times their span in the
+       context array and the configuration block; their global guides are
+       detoured already, and no repair after routing reaches them without
+       routing again
+     - the same, and "sve_top, south window ECO made by the flow"
    * - ``sve_port:ir:drop/*``
-     - VDD 0.444% against 0.4% at SS (3.11 mV at
-       clkbuf_leaf_16_core_clk_root), VSS 0.40% passes: moving clock buffers
-       off shared rails took VSS from 0.42%, and the worst point is still
-       under the LVT clock buffers, now on VDD with the power up from 73.2 to
-       75.7 mW (run record "sve_port, sixth build"); that buffer shares its
-       rail with clkbuf_leaf_15_core_clk_root again, since the legalizer put
-       the pair back together after the spreading, and the buffer ECO moves
-       such pairs apart (36 buffers, not yet routed or measured)
-   * - ``sve_top:slack:setup/*``
-     - -22.2 ps at SS in functional mode on 395 of 22,203 endpoints (4,877 ps
-       in all), desc_data[655] to gen_port[5].u_south.port_desc_data[15], on
-       the sixth partition's views (-14.4 ps on the fifth's). The south inputs
-       are timed across the whole insertion of the top's trunk and the
-       partition's tree, and the derates' spread on it left a window of about
-       5 ps of setup and 3 ps of hold after the south ECO at the tree stage,
-       which routing took (run record "sve_top on the sixth partition's views
-       and the new grid")
-   * - ``sve_top:slack:hold/*``
-     - -5.5 ps at SS (202 of 22,119 endpoints) and -24.6 ps at FF (427), in
-       both modes: the south inputs (desc_data[557] to
-       gen_port[4].u_south.port_desc_data[45] at SS) and the south registers'
-       paths into the partitions' descriptor pins
-       (gen_port[5].u_south.port_desc_data[7] to gen_port[5].u_port at FF),
-       the window reason given under setup; flavour swaps for hold after
-       routing (473 cells) were timed on the flow's own extraction (run record
-       "sve_top on the sixth partition's views and the new grid")
-   * - ``sve_top:electrical:slew/*``
-     - 76 pins over 90 ps at SS (35 at TT, 33 at FF), worst 345 ps at
-       wire63464/A: long data nets across the row whose repair buffers were
-       routed far apart; the repair after routing swaps flavours only, and the
-       buffer ECO stage is the partition's and has not converged there (run
-       record "sve_top on the sixth partition's views and the new grid")
+     - VDD 0.444% against 0.4% at SS, under the LVT clock buffers (0.447%
+       and VSS 0.406% with the layer adjustments)
+     - "sve_port, sixth build"
    * - ``sve_top:levels:sve_port``
-     - the partition's own run on the sixth build's GDS, on which the top now
-       stands, is partial (power, lvs and routing, which pass), and the fifth
-       build's whole run said FAIL (run records "sve_port, fifth build" and
-       "sve_top on the sixth partition's views and the new grid"); the
-       partition must pass first
-   * - ``sve_top:slack:output_setup/*``
-     - -173.1 ps at SS in functional mode on 3 of 155 output endpoints,
-       gen_port[1].u_south.port_desc_data[36] to scan_out[1] through about 30
-       repeaters: the tree stage's scan reordering ended chain 1 on a south-
-       row register, far from its port on the north edge (design review L15);
-       the reordering should end each chain on the flops nearest its scan-out
-       port (run record "sve_top on the sixth partition's views and the new
-       grid")
-   * - ``sve_top:clocks:slew/*``
-     - clock-pin slew at TT 96.3 ps against 60 ps on 2 of 9,954 pins,
-       u_window_broadcast.win_number[103]$_DFF_P_/CLK in the west column, new
-       in this build (run record "sve_top on the sixth partition's views and
-       the new grid")
+     - no run of the partition has passed on the GDS that the top places;
+       the partition must pass first
+     - "sve_top, south window ECO made by the flow"
    * - ``clock-slew``
-     - partition alone: 15 of 18,488 clock-tree pins over 60 ps at SS (6 at
-       FF), worst 135.1 ps at clkbuf_1_0_0_core_clk_root_regs/A and 116.2 ps
-       at clkbuf_1_0_0_core_clk_root/A, the root's first branches, which
-       routing detoured around the centre column of M5; register pins 63.1 ps
-       at worst (112.4 ps in the fifth build). The flat design was last
-       measured on an older partition (2,484 pins) (run record "sve_port,
-       sixth build")
+     - partition: 15 of 18,488 clock-tree pins over 60 ps at SS, worst
+       135.1 ps on the root's first branches; flat: 124 of 164,056
+     - "Routing of an ECO with the other wires held"
    * - ``timing-figures``
-     - the partition's mean clock insertion is 375.8 ps at SS and 252.0 ps at
-       FF against the plan's 330 and 200 ps (359.0 and 234.3 ps in the fifth
-       build; latest 432.8 ps); the flat figures were last measured on an
-       older top (trunk 438 to 505 ps, X 858.8 ps against 490 and 750 ps) (run
-       record "sve_port, sixth build")
+     - the partition's mean clock insertion 375.8 ps at SS and 252.0 ps at
+       FF against the plan's 330 and 200 ps
+     - "sve_port, sixth build"
    * - ``clock-trunks``
-     - 43 partition trunk nets leave M5 and M6 in the sixth build (23 of 350
-       in the fifth), mostly by short M4 pieces on the root's branches; the
-       top's 153 of 1,320 were read on the top routed on the fifth partition's
-       views by the hand-off report
+     - 43 partition trunk nets leave M5 and M6, mostly by short M4 pieces;
+       160 of 1,323 on the tenth top leave M6 and M7
+     - "Routing of an ECO with the other wires held"
    * - ``flat-timing``
-     - last measured on the previous top and partition: setup -58.9 ps at SS
-       in functional mode (win_start into port 7) once the scan flop's
-       unconditional SI check was dropped, hold -17.7 ps at SS and -46.1 ps at
-       FF
+     - on the tenth top before its south window ECO: setup -76.5 ps at SS
+       on the south inputs, hold -47.8 ps at FF from the south registers
+       into the partitions; not measured on the top's current build
+     - "Routing of an ECO with the other wires held"
 
-Besides these rows, the following were not measured when this was written.
+The top's setup, hold and slew rows left the list with its current build,
+whose sign-off checks without drc, benches and record pass 21 checks and
+fail only levels and goals (run record "sve_top, south window ECO made by
+the flow"). Not measured on that build when this was written: the top's
+DRC, its benches at sign-off, flat timing, clock-path slew and the clock
+trunks.
 
-* The top on the grid now in the flow, and the top on the sixth partition
-  build's views.
-* The project's checks on the top routed on the fifth partition's views
-  (clock-path slew, flat timing, insertion and scan chain lengths), and the
-  top's DRC.
-* Whether the Liberty views carry the derates (Derates and uncertainty).
-
-The hand-off views are built by ``make handoff``. They were built once from the
-fifth partition build and the top routed on its views, to try the target,
-and are not committed, because neither level is signed off.
+The hand-off views are built by ``make handoff``, which ``make signoff``
+now runs before its sign-off runs. They have been built from the
+partition's sixth build and from the top's ECO'd tenth build before its last
+two passes, and are not committed, because neither level is signed off; the
+views of release 1.0 will come from its ``make signoff``.
