@@ -23,7 +23,37 @@ pass. Routing fails on 6 corner-spacing markers on M3 between ECO nets and
 held wires (the held router does not see them). One marker round (the
 markers' nets and the released nets routed again held,
 ``flow/scripts/eco_marker_seeds.py``) left 3 markers (``top24b``; slack and
-slew still pass). A second round was started and is not reviewed here.
+slew still pass). The second round was cut by a session end after its held
+routing, and its remaining steps were run on the same database
+(``build/exp/s18/top_auto4.sh`` in the build folder: final files, sign-off's
+routing check, a new extraction, the flavour pass, the final files again).
+
+Second marker round (``top24c``)
+--------------------------------
+
+The second round released 159 nets (the markers' nets and those the
+earlier rounds had released; 156 in the first round), routed them held and
+spliced them back. Sign-off's routing check on the result: 6 of 6 items
+pass, 0 violations, 0 shorts, 0 of 48,727 nets open. After the flavour
+pass, sign-off's checks grid, parasitics, electrical, slack, corners,
+power, routing, lvs, ir and clocks all pass (10 of 10 run; drc, benches,
+levels and the rest not run):
+
+- setup at SS +4.15 ps (``desc_valid[7]`` to port 7's south row), +126.1 ps
+  at TT, +168.1 ps at FF;
+- hold +3.66 ps at SS, +13.9 ps at TT, +0.34 ps at FF (port 6's south
+  register into the partition's descriptor pin), the same in shift mode;
+- slew 0 pins over at every corner (worst 89.0 ps at SS), IR drop 0.949%
+  (VDD) and 0.997% (VSS), clock port skew 26.4 ps at SS, clock pin slew
+  35.8 ps at TT.
+
+Excerpts: ``runs/excerpts/sve_top_flow_eco_setup_SS.txt`` and
+``runs/excerpts/sve_top_flow_eco_hold_FF.txt``. So the steps of ``make
+top-eco``, with the second of its two marker rounds, ended clean on the
+tenth top: shifts chosen from the measured setup, 6 markers, then 3, then
+none. The round count is the stage's limit (``TOP_ECO_MARKER_ROUNDS`` = 2),
+and this run needed both; a top that needs a third fails the stage. The
+hold margins at FF (+0.34 ps) and SS (+3.66 ps) are thin.
 
 The tenth top's ECO, fourth and fifth passes (now the top's build)
 ------------------------------------------------------------------
