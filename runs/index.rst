@@ -582,3 +582,14 @@ Overflow and DRC counts come from global and detailed routing.
      - 0 markers
      - see record
      - 2026-12-28-top-flow-eco
+   * - make top-eco's steps on the tenth top, two marker rounds (``top24c``)
+     - sve_top
+     - c3c4e5c
+     - ECO, held routing, sign-off's layout checks without drc
+     - +4.15 ps
+     - 0
+     - +0.34 ps (FF)
+     - not run
+     - routing check: 6, 3, then 0 markers
+     - not read
+     - 2026-12-28-top-flow-eco
