@@ -18,9 +18,12 @@ The outline is fixed at 226,365 um2, and each partition at 113.616 by
 192.240 um (the plan, Sizes). The partitions stand above a south strip of
 about 8 um and below a north strip of about 20 um (the plan, Floorplan), with
 channels of 8.21 um between them (run record "Project checks on the final
-layouts"). The top now being built has a west column of 10.37 um and an east
-strip of 23.98 um (run record "Top west column fenced"). The routed top whose
-figures are given below still had a west column of 30.24 um.
+layouts"). The west column was narrowed to 10.37 um of core and the east
+strip is 23.98 um (run record "Top west column fenced"). In the top's current
+build (the tenth, after its south window ECO) the partitions stand from
+x = 12.528 um (partition 0's west edge) to x = 978.912 um (partition 7's east
+edge) and from y = 10.26 to 202.50 um, in die coordinates read from its
+database.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +203,11 @@ pin to every register and macro clock pin, the insertion was 693.7 to
 A tree trial with LVT trunk buffers in 85 um segments, and the partition's
 insertion given by hand as 305 ps, gave a trunk of 481 to 486 ps and X of
 708.5 ps at SS and 421.7 ps at FF, which opened the south inputs' window by
-38.8 ps (run record "Top clock trunk in LVT"). The top now being built takes
-that trunk on the fifth build's views and was last measured at its tree
-stage. The budget's parts were not measured at TT, and on the routed top the
+38.8 ps (run record "Top clock trunk in LVT"). On the top's current build,
+sign-off's clock check reads the mean arrival at the top's port registers
+as 724.4 ps after the ``core_clk`` pin at SS, 540.8 ps at TT and 444.8 ps
+at FF (run record "sve_top, south window ECO made by the flow"); its trunk
+and X were not measured apart on that build. The budget's parts were not measured at TT, and on the routed top the
 trunk and X were measured at SS only.
 
 Balance your clock to ``core_clk`` against the insertion that the Liberty
@@ -438,7 +443,9 @@ one strap of each rail every 20 um, M8 straps 21.6 um apart and M7 straps
 (run record "sve_top power grid at the partitions' current, a trial"): M7
 straps every 5.4 um over each partition with 21 V6 cuts at each crossing,
 M8 straps of 1.6 um every 5.4 um and M9 straps of 2.0 um every 6.667 um.
-The top has not yet been routed or signed off on that grid.
+The tenth top was routed on that grid; on its current build sign-off
+reads a static drop of 0.949% (VDD) and 0.997% (VSS) against 1.6% (run
+record "sve_top, south window ECO made by the flow").
 
 The supply bumps stand on a 40 um grid for each rail, the VSS grid offset
 from the VDD grid. Sign-off feeds each rail at five points 4 um apart along

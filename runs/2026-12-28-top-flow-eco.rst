@@ -72,7 +72,13 @@ inverter, partition pin, 650 ps of setup and no hold buffer):
   flavour pass: sign-off (``top23b``) passes 21 checks, among them
   routing, slack, electrical, grid, ir, lvs, power and clocks; it fails
   only levels (the partition has no passing run of its own) and goals
-  (the bench was not run).
+  (the bench was not run). Its figures: setup +0.51 ps at SS
+  (``desc_data[782]`` into port 6's south row), hold +0.011 ps at SS and
+  +2.88 ps at FF, slew 0 pins over (worst 89.0 ps at SS), static drop
+  0.949% (VDD) and 0.997% (VSS), clock port skew 27.1 ps at SS with the
+  port registers' mean arrival 724.4 ps after ``core_clk`` at SS, 540.8 ps
+  at TT and 444.8 ps at FF, clock pin slew 35.8 ps at TT, 19,871 cells
+  (buffers and ties aside).
 
 This database is now the top's build in ``build/flow``. It was made by the
 ECO scripts with the hand list of tap shifts of the earlier record and two
