@@ -497,5 +497,19 @@ Findings from layout
        +0.011 ps at SS and +2.88 ps at FF), slew, routing, grid and IR.
        ``make top-eco`` (shifts chosen from the measured setup) passed slack
        and slew on a copy and left 3 markers after one marker round.
-       Closed on the current build by sign-off without drc; its whole run
-       had not ended when this was written
+       Run record "Whole sign-off runs of the current builds": the top's
+       whole run passes slack, slew, routing, IR and 23 other checks, and
+       fails drc only on the partition's marker of L22. Closed on the
+       current build
+   * - L22
+     - Serious. The partition's sixth build fails sign-off's drc on one
+       V1.S.2 marker (corner spacing of two V1 cuts with M2 end caps), which
+       the detailed router does not check: the router's access via to the
+       CLK pin of an ICGx8DC clock gate clone, beside a cut that is not a
+       routed wire's, most likely the cell's own V1. The build routed again
+       from its global routes had one such marker as well.
+     - Not fixed. The cell's CLK pin has an M2 shape of its own, so access
+       on M2 without a V1 cut beside the cell's cuts is the way to try
+       first, in the flow's copy of the platform or the router's pin access
+       settings.
+     - Run record "Whole sign-off runs of the current builds". Open

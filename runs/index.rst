@@ -593,3 +593,25 @@ Overflow and DRC counts come from global and detailed routing.
      - routing check: 6, 3, then 0 markers
      - not read
      - 2026-12-28-top-flow-eco
+   * - Whole sign-off run, partition's sixth build
+     - sve_port
+     - df9ef26
+     - routed, signoff run (whole)
+     - -34.2 ps
+     - 90.7 ps on 4 endpoints
+     - +0.05 ps
+     - 0
+     - drc: 1 V1.S.2 marker; routing 0
+     - 11,633 um2
+     - 2026-12-28-whole-runs
+   * - Whole sign-off run, top's current build
+     - sve_top
+     - df9ef26
+     - routed, signoff run (whole)
+     - +0.51 ps
+     - 0
+     - +0.011 ps (SS)
+     - 0
+     - drc: the partition's marker in partition 5; routing 0
+     - see record
+     - 2026-12-28-whole-runs

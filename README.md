@@ -25,18 +25,24 @@ no sign-off run has ended `SIGNOFF PASS` at either level.
 
 - The partition's current build (its sixth, on which the top stands)
   fails setup at SS by 34.2 ps on 4 endpoints, slew on 184 pins and the VDD
-  drop (0.444% against 0.4%). Each of the three classes stays open after
+  drop (0.444% against 0.4%), all three on the pending list, and its whole
+  sign-off run fails drc on one marker that is not (a V1 spacing rule at a
+  clock gate's pin that the router does not check; design review L22):
+  SIGNOFF FAIL with 24 checks passing (run record "Whole sign-off runs of
+  the current builds"). Each of the three classes stays open after
   three or more attempts; the best figures, -2.38 ps on 2 endpoints and 152
   pins, come from the build with the global router's layer adjustments,
   which are now the partition's settings, and which also misses hold by
   0.42 ps on one scan link at FF and reads VDD 0.447% and VSS 0.406%
   (run record "sve_port, global routes moved up: the layer adjustments").
 - The top's current build, the tenth top after its south window ECO and two
-  further passes, passes 21 of sign-off's checks without drc, benches and
-  record: slack at every corner and mode, slew, routing, grid, IR, LVS,
-  power and clocks. It fails only levels, since the partition has no passing
-  run of its own, and goals, since the bench was not run (run record
-  "sve_top, south window ECO made by the flow"). This database came from the
+  further passes, passes 27 checks of its whole sign-off run: slack at
+  every corner and mode, slew, routing, grid, IR, LVS, power, clocks, the
+  benches, coverage, mutants and goals among them. It fails drc on one
+  marker, the partition's own V1.S.2 marker seen in partition 5, and
+  levels is open, since the partition has no passing run (run records
+  "sve_top, south window ECO made by the flow" and "Whole sign-off runs of
+  the current builds"). This database came from the
   ECO scripts with a hand list of tap shifts and two further passes; `make
   top-eco`, which chooses the shifts itself, passed slack and slew on a copy
   of the tenth top and left 3 corner-spacing markers after its first marker
@@ -77,19 +83,19 @@ design review (Findings from layout).
 | Mutants caught, partition | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); the survivor proved equivalent | `signoff run --only bench,coverage,mutants`, 6edf784 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20); the survivor proved equivalent | top's second whole sign-off run; `make mutant-proofs` |
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.8% of lines (989 of 991) and 99.8% of branches (409 of 410) | partition's second whole run; `function-top`, a1a374e |
-| Sign-off of the partition | SIGNOFF PASS | FAIL with 25 checks passing (fifth build's whole run): the clock-pin slew failed, slew and the VSS drop open; the sixth build's checks without drc fail setup and leave slew and the VDD drop open | `signoff run signoff/sve_port.toml`, fifth build; sixth build, 9352796 |
+| Sign-off of the partition | SIGNOFF PASS | sixth build's whole run: FAIL with 24 checks passing; drc failed on one V1.S.2 marker at a clock gate's pin (design review L22); setup, slew and the VDD drop open (fifth build's whole run: FAIL with 25 passing) | `signoff run signoff/sve_port.toml`, sixth build, df9ef26 (run record "Whole sign-off runs of the current builds") |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
 | Flat timing of the top with its partitions | 0 slack | setup -76.5 ps at SS (south inputs), +94.1 ps at FF; hold +23.5 ps at SS, -47.8 ps at FF (south registers into the partitions), on the tenth top before its ECO | `make flat-timing`, tenth top (b97997e) with the sixth partition (9352796) |
-| Sign-off of the top | SIGNOFF PASS | current build, checks without drc, benches and record: FAIL with 21 passing, levels (the partition has no passing run) and goals (bench not run) failing; drc last run on the previous tops | `signoff run signoff/sve_top.toml --only ...` (`top23b`), 1e31b28 |
+| Sign-off of the top | SIGNOFF PASS | current build's whole run: FAIL with 27 checks passing; drc failed on one marker, the partition's V1.S.2 marker seen in partition 5 (design review L22); levels open | `signoff run signoff/sve_top.toml`, current build, df9ef26 (run record "Whole sign-off runs of the current builds") |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
 partition's equivalence, RTL comparison, gate-level bench, power and clock
 pin slew; the top's setup, hold, slew, IR drop, routing and clocks on its
-current build (checks without drc); the floorplan and scan check at both
+current build (its whole run); the floorplan and scan check at both
 levels; `signoff --early` at both levels; the scan shift simulation and the
 four-state reset simulation.
 
@@ -100,7 +106,9 @@ partition's clock-path slew on the root's first branches, its clock
 insertion against the plan's budget, the clock trunks that leave their
 layers, and flat timing, last measured on the tenth top before its ECO. The
 hand-off views are built by `make handoff` and are not yet committed, since
-no level is signed off. The top's DRC was last run on earlier tops.
+no level is signed off. Both levels' whole runs fail drc on the same
+marker inside the partition (design review L22), which no pending row
+covers.
 
 Known weaknesses: the held router of the ECO stages does not see corner
 spacing against the held wires, so such markers are found only by
