@@ -505,9 +505,11 @@ Findings from layout
      - Serious. The partition's sixth build fails sign-off's drc on one
        V1.S.2 marker (corner spacing of two V1 cuts with M2 end caps), which
        the detailed router does not check: the router's access via to the
-       CLK pin of an ICGx8DC clock gate clone, beside a cut that is not a
-       routed wire's, most likely the cell's own V1. The build routed again
-       from its global routes had one such marker as well.
+       CLK pin of an ICGx8DC clock gate clone, 20.6 nm from the cell's own
+       V1 cut in that pin. A probe of the DEF against the cells' abstracts
+       found 2 such pairs in the sixth build, 5 in the build with the layer
+       adjustments and 1 in the top's own wiring, all at clock gates' CLK
+       pins; the deck runs on a sample of windows.
      - Not fixed. The cell's CLK pin has an M2 shape of its own, so access
        on M2 without a V1 cut beside the cell's cuts is the way to try
        first, in the flow's copy of the platform or the router's pin access

@@ -28,14 +28,26 @@ faults, record``
   clone ``u_context/g_service[23].u_gate/u_icg_clone14``
   (ICGx8DC_ASAP7_75t_L placed at (65.340, 111.780) um) on net
   ``clknet_leaf_208_core_clk_root``, at (67.653, 111.969) um; the marker
-  lies between that cut and a point about 20 nm below and to its right,
-  where no routed wire of the design has a V1 cut. The cell's abstract has
-  V1 shapes in its pins and obstructions, so the other cut is most likely
-  the cell's own; this was read from the DEF and the cell's LEF, not
-  confirmed on the cell's layout. The detailed router has no such rule and
+  lies between that cut and the cell's own V1 cut of its CLK pin (LEF
+  rectangle 2.332, 0.144 to 2.350, 0.162 um in the cell, (67.672, 111.924)
+  to (67.690, 111.942) um placed): 10 nm apart in x and 18 nm in y, 20.6 nm
+  corner to corner against 23 nm. The CLK pin of ICGx8DC has M1, V1 and M2
+  shapes of its own, and the router dropped a V1 of its own onto the pin's
+  M1 beside the cell's cut. The detailed router has no such rule and
   did not report the marker. The sixth build routed again from its global
   routes showed one V1.S.2 marker as well (run record "sve_port, sixth build
   routed again from its global routes"); the fifth build's run showed none.
+- A probe script run from the build folder (not committed) paired every
+  routed V1 cut of the final DEF with the V1 cuts of the placed cells'
+  abstracts and counted pairs under 23 nm corner to corner (pairs offset in
+  both x and y only, overlapping cuts taken as one): 2 in the sixth
+  build (the marker's, and ``clknet_leaf_258_core_clk_root`` at
+  ``u_context/g_service[55].u_gate/u_icg_clone4``, which the deck did not
+  report), 5 in the build with the layer adjustments, 1 in the top's own
+  wiring (an ICGx1 clone's CLK pin in the north strip), every one at a
+  clock gate's CLK pin. The class is the router's pin access on the clock
+  gates, a few cuts in each build; the deck's sample of windows finds one
+  now and then.
 - Passed: lock, design, bench (15 runs), coverage (lines 617 of 617,
   branches 233 of 233), mutants (29 of 30, 20 of 20), gatesim (24 of 24),
   size, equiv and rtl (14,051 registers), structure, crossings, placement,
