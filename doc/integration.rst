@@ -665,12 +665,17 @@ row's full text, with its attempts.
        into the partitions; not measured on the top's current build
      - "Routing of an ECO with the other wires held"
 
+Besides these rows, both levels' whole runs fail drc on one V1.S.2 marker
+inside the partition, the router's cut beside a clock gate's own V1 in its
+CLK pin, seen at the top in partition 5 (run record "Whole sign-off runs of
+the current builds"); no pending row covers it.
+
 The top's setup, hold and slew rows left the list with its current build,
 whose sign-off checks without drc, benches and record pass 21 checks and
 fail only levels and goals (run record "sve_top, south window ECO made by
-the flow"). Not measured on that build when this was written: the top's
-DRC, its benches at sign-off, flat timing, clock-path slew and the clock
-trunks.
+the flow"); its whole run passes 27 checks (run record "Whole sign-off runs
+of the current builds"). Not measured on that build when this was written:
+flat timing, clock-path slew and the clock trunks.
 
 The hand-off views are built by ``make handoff``, which ``make signoff``
 now runs before its sign-off runs. They have been built from the

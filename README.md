@@ -110,7 +110,10 @@ no level is signed off. Both levels' whole runs fail drc on the same
 marker inside the partition (design review L22), which no pending row
 covers.
 
-Known weaknesses: the held router of the ECO stages does not see corner
+Known weaknesses: the detailed router drops its own V1 cut onto a clock
+gate's CLK pin beside the cell's own cut (a few in each build, design
+review L22), which sign-off's drc finds when its sample of windows holds
+one; the held router of the ECO stages does not see corner
 spacing against the held wires, so such markers are found only by
 sign-off's routing check (the marker rounds of `make top-eco` route their
 nets again); the top's current build is not the result of one `make
