@@ -47,7 +47,11 @@ faults, record``
   wiring (an ICGx1 clone's CLK pin in the north strip), every one at a
   clock gate's CLK pin. The class is the router's pin access on the clock
   gates, a few cuts in each build; the deck's sample of windows finds one
-  now and then.
+  now and then. The kit's technology LEF gives V1 a spacing of 18 nm and no
+  corner rule, so the detailed router holds the pair legal (20.6 nm); the
+  deck's V1.S.2 asks 23 nm corner to corner where both cuts carry M2 end
+  caps. Not yet tried: a V1 corner rule in the flow's copy of the
+  technology, or access to those pins on their own M2 shapes.
 - Passed: lock, design, bench (15 runs), coverage (lines 617 of 617,
   branches 233 of 233), mutants (29 of 30, 20 of 20), gatesim (24 of 24),
   size, equiv and rtl (14,051 registers), structure, crossings, placement,
