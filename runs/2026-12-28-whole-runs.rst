@@ -92,3 +92,26 @@ marker inside the partition (design review L22); with it fixed, and the
 partition's run in the folder that the top reads, the top's verdict would
 rest on the pending rows alone. The hold slack at SS (+0.011 ps) and FF
 (+2.88 ps) is thin.
+
+Project checks on these builds
+------------------------------
+
+``make layout-checks PORT_SIGNOFF=build/signoff/sve_port_whole
+TOP_SIGNOFF=build/signoff/sve_top_whole`` was started on the two runs'
+netlists and parasitics. Read before this record was written, flat timing
+only:
+
+- SS, functional mode: setup -38.1 ps at
+  ``gen_port[6].u_south.port_desc_data[14]`` (a south input; +0.51 ps at the
+  top's sign-off on the partition's views; -76.5 ps flat on the tenth top
+  before its ECO), hold +23.5 ps; shift mode: setup +230.8 ps, hold
+  +23.5 ps.
+- FF, functional mode: setup +100.5 ps, hold -13.1 ps at the output
+  ``rpt_data[39]`` (-47.8 ps flat on the tenth top, from the south registers
+  into the partitions).
+
+The flat figures count each input's delay from the block's mean clock
+arrival with the partitions' registers in it, which the top's sign-off on
+the partition's views does not (run record "Routing of an ECO with the
+other wires held"). FF in shift mode, clock-path slew, the clock trunks and
+the design figures had not been read when this was written.

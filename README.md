@@ -88,7 +88,7 @@ design review (Findings from layout).
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
-| Flat timing of the top with its partitions | 0 slack | setup -76.5 ps at SS (south inputs), +94.1 ps at FF; hold +23.5 ps at SS, -47.8 ps at FF (south registers into the partitions), on the tenth top before its ECO | `make flat-timing`, tenth top (b97997e) with the sixth partition (9352796) |
+| Flat timing of the top with its partitions | 0 slack | setup -38.1 ps at SS (south inputs), +100.5 ps at FF; hold +23.5 ps at SS, -13.1 ps at FF (output `rpt_data[39]`), functional mode; -76.5 and -47.8 ps on the tenth top before its ECO | `make flat-timing` on the whole runs of the top's current build and the sixth partition, df9ef26 (run record "Whole sign-off runs of the current builds") |
 | Sign-off of the top | SIGNOFF PASS | current build's whole run: FAIL with 27 checks passing; drc failed on one marker, the partition's V1.S.2 marker seen in partition 5 (design review L22); levels open | `signoff run signoff/sve_top.toml`, current build, df9ef26 (run record "Whole sign-off runs of the current builds") |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
@@ -104,7 +104,7 @@ limits it: the partition's setup, slew and VDD drop; the top's level check
 (the partition must pass first); and among the project's own checks the
 partition's clock-path slew on the root's first branches, its clock
 insertion against the plan's budget, the clock trunks that leave their
-layers, and flat timing, last measured on the tenth top before its ECO. The
+layers, and flat timing (setup -38.1 ps at SS, hold -13.1 ps at FF on the current builds). The
 hand-off views are built by `make handoff` and are not yet committed, since
 no level is signed off. Both levels' whole runs fail drc on the same
 marker inside the partition (design review L22), which no pending row
