@@ -367,6 +367,12 @@ the core side waits 64 ``core_clk`` cycles before it serves a ring request.
 During a ring reset ``ring_out_frame`` is low and the ring passes nothing.
 The first cycle after either reset ends is a normal cycle.
 
+A reset acts only once it has passed its synchronizer and edge registers.
+Counted from the first rising edge that samples the reset low, the outputs
+can go on acting for 3 ``core_clk`` cycles at ``core_rst_n`` and 2
+``ring_clk`` cycles at ``ring_rst_n`` (1 cycle at a partition's own
+``core_rst_n``). A credit pulse or a record taken in those cycles is valid.
+
 Reset the descriptor sender with ``core_rst_n``. It must hold no credits while
 the block is in reset and take its credits only from the pulses on
 ``desc_credit`` (the interface document, Descriptor flow control).
@@ -448,29 +454,33 @@ reads a static drop of 0.949% (VDD) and 0.997% (VSS) against 1.6% (run
 record "sve_top, south window ECO made by the flow").
 
 The supply bumps stand on a 40 um grid for each rail, the VSS grid offset
-from the VDD grid. Sign-off feeds each rail at five points 4 um apart along
-its M9 strap under each pad. The points are written from the routed top by
-``make top-bumps`` and were used by the second whole sign-off run (run record
-"sve_top with its own clock trunk").
+from the VDD grid. Sign-off feeds each rail at five points 4 um apart on
+every M9 strap of the rail under each pad. ``make top-bumps`` writes the
+points again from each routed top, and ``make signoff`` runs it, so the map
+is always that of the build signed off. The table gives the map that the
+top's IR check read on its current build.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Pads
-     - Strap under the pads, x
+     - Columns of pads, centre x
      - Rows of pads, centre y
+     - M9 straps under each pad, x
      - Feed points
    * - ``VDD``
      - 125 (25 columns by 5 rows)
-     - 29.56 um, then every 40 um to 989.56 um
+     - 16.83 um, then every 40 um to 976.83 um
      - 20, 60, 100, 140 and 180 um
-     - 625
+     - three, at 10.16, 16.83 and 23.49 um, then every 40.002 um
+     - 1,875
    * - ``VSS``
-     - 120 (24 columns by 5 rows)
-     - 47.16 um, then every 40 um to 967.16 um
+     - 125 (25 columns by 5 rows)
+     - 36.83 um, then every 40 um to 996.83 um
      - 40, 80, 120, 160 and 200 um
-     - 600
+     - two, at 33.83 and 40.50 um, then every 40.002 um
+     - 1,250
 
 Place the package's supply bumps at these positions, or give sign-off the
 chip's own bump map and run the top's IR check again.

@@ -135,7 +135,8 @@ is registered at the partition edge.
    * - ``rpt_credit``
      - in
      - 1
-     - One pulse for each record that the merge has freed room for.
+     - One pulse for each record that the merge has freed room for. The
+       merge's input buffer has 4 entries, so 4 pulses follow each reset.
    * - ``cfg_valid``, ``cfg_write``, ``cfg_table``, ``cfg_index``, ``cfg_wdata``
      - in
      - 1, 1, 3, 8, 64
@@ -143,7 +144,8 @@ is registered at the partition edge.
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 1, 64
-     - One-cycle response to each request. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0.
+     - One-cycle response to each request. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0
+       and on the acknowledgement of a write.
    * - ``win_start``, ``win_number``
      - in
      - 1, 16
@@ -151,7 +153,8 @@ is registered at the partition edge.
    * - ``win_done``
      - out
      - 1
-     - High while no sweep is running or pending.
+     - High while no sweep is running or pending. Low from the second cycle
+       after ``win_start``.
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1, 1
@@ -255,10 +258,10 @@ port number in bits ``[127:125]``.
      - The service is provisioned and its profile is enabled.
    * - ``[122]``
      - counts_saturated
-     - A green or yellow frame or byte counter saturated in the window.
+     - A green or yellow frame or byte counter holds its largest value at the sweep.
    * - ``[123]``
      - loss_saturated
-     - The lost or out-of-order counter saturated in the window.
+     - ``lost`` or ``reordered`` holds its largest value at the sweep.
    * - ``[124]``
      - fresh
      - No frame of the service has been metered since the core reset.
@@ -312,8 +315,9 @@ Request frames
      - data
      - Write data, 64 bits. Present in writes only.
 
-A read request is 4 bytes long and a write request 12 bytes. A request frame
-of any other length is ignored and gets no response.
+A read request (bit 7 of the command 0) is 4 bytes long and a write request
+(bit 7 set) 12 bytes. A request frame whose length does not match its bit 7
+is ignored and gets no response.
 
 Response frames
 ^^^^^^^^^^^^^^^
@@ -349,8 +353,9 @@ when the core was in reset at any time while the request was being served.
 A read with status 2 returns 0. A write with status 2 may have taken effect
 before the reset, so repeat it once the core is out of reset.
 
-The station serves one request at a time. A request that arrives for this
-station while an earlier one is still being served is ignored, so keep at
+The station serves one request at a time. A request whose first byte arrives
+after the last byte of an earlier request and more than one cycle before the
+last byte of the earlier request's response leaves is ignored, so keep at
 most one request outstanding.
 
 After a ring reset, a frame is received if its first byte arrives in the
@@ -366,9 +371,10 @@ A frame that is passed on leaves 2 ``ring_clk`` cycles after it arrives when
 the output is idle. While a response leaves, frames that arrive are held in a
 32-byte buffer and follow the response. A response starts only when no frame
 is leaving and the buffer is empty. Frames leave the buffer with one idle
-cycle between them, so the extra latency drains whenever the ring has idle
-cycles. The pass-through latency is therefore 2 cycles plus at most the
-length of one response frame and one idle cycle.
+cycle between them, so the buffer drains only in gaps of more than one idle
+cycle between arriving frames. While frames arrive one idle cycle apart and
+the buffer is not empty, a response waits. The pass-through latency is 2
+cycles plus at most the length of one response frame and one idle cycle.
 
 Configuration tables
 --------------------
@@ -424,7 +430,8 @@ Configuration tables
 
 A read of tables 3 to 7 returns the value that includes every descriptor
 accepted before the read and none after it. A read of a fresh service returns
-the start values. The bucket state is not readable.
+the start values, in which the expected sequence number is 0. The bucket
+state is not readable.
 
 Profile word
 ^^^^^^^^^^^^
@@ -518,7 +525,8 @@ Any other index reads as 0, and a write to it or to registers 0 and 1 is
 ignored with status 0. Port register 3 lives in the top, so writes to it with
 any port number, and with the all-ports bit, reach the same register. A write
 to it restarts the window count, so the next boundary falls due that many
-cycles after the write. The upper 32 bits of port registers read as 0.
+cycles after the write. A boundary that is already due when it is written
+still starts its sweep. The upper 32 bits of port registers read as 0.
 
 Where requests meet
 -------------------
@@ -546,7 +554,8 @@ free.
        Which of the two comes first is free.
    * - A read-back (tables 3 to 7) and live updates of the same service
      - The read returns the value after every descriptor that reached the
-       partition before the request and before any later one.
+       partition before the request or in the same cycle, and before any
+       later one.
    * - A read of port registers 0 and 1 and live traffic
      - The counters are read as they stand, so descriptors still in the
        pipeline may be missing from the value.
@@ -562,4 +571,6 @@ free.
    * - A response and a passing frame on the ring output
      - A frame that is already leaving finishes first. A response starts
        only between frames with the pass buffer empty, and frames that arrive
-       meanwhile wait in the buffer and follow the response.
+       meanwhile wait in the buffer and follow the response. So does a frame
+       whose first byte arrives 2 cycles before the response's first byte
+       leaves, which would otherwise leave with it.

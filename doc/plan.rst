@@ -61,9 +61,12 @@ offer two records per cycle, twice what the north stream takes.
 A read-back of tables 3 to 7 waits until every descriptor that had reached
 the partition when the request arrived has issued, and holds newer
 descriptors until it issues itself. Each read-back can therefore delay the
-port's next descriptor by up to two cycles. Read-backs are for monitoring,
-and a port that is read back once every few hundred cycles still keeps
-its full rate on average, because the input FIFO absorbs the delay.
+port's next descriptor by up to two cycles. A read-back of the service that
+the next descriptor carries takes that descriptor's slot, and no FIFO makes
+up a slot while descriptors arrive at the issue rate. With one such
+read-back every 300 cycles, about the most that the ring carries, the port
+takes 447 million descriptors per second (9,933 in 20,000 cycles).
+Read-backs of other services cost nothing.
 
 Each operation passes these stages.
 
@@ -223,21 +226,27 @@ The elapsed time is 32 bits wide, so a service that is idle for 2^32 ns
 (4.29 s) or longer would see a wrapped elapsed time. To avoid this, a
 counter in each partition counts ``age_period`` core cycles (port register
 2), and at each end of the period every service's age is incremented,
-saturating at 3. A metered frame sets its service's age to 0; it wins over an
-increment in the same cycle. A frame takes the age as it stands when the
-frame reaches stage B, so an older frame of the same service still in flight
-counts as having cleared it. A frame whose service has age 3 takes both
-buckets as full. The period counter compares with ``age_period`` by
-``>=``, so a lower value takes effect at once and a write does not restart
-the count. Age 3 means that the service has been idle for more than
-``2 * age_period`` and at most ``3 * age_period`` cycles.
+saturating at 3. A metered frame sets its service's age to 0 in stage D,
+through the context write, and wins over an increment in the same cycle. A
+frame takes the age as it stands when the frame reaches stage B, so an older
+frame of the same service still in flight counts as having cleared it. A
+frame whose service has age 3 takes both buckets as full. The period counter
+compares with ``age_period`` by ``>=``, so a lower value takes effect at
+once and a write does not restart the count.
 
-So the refill is exact for any idle time up to ``2 * age_period`` cycles,
-and beyond ``3 * age_period`` cycles both buckets are full. For this to be
-correct, ``2 * age_period`` cycles must be at least the longest fill time of
-any profile (``CBS * 64 / (CIR * 2^-11)`` ns, likewise for EBS), and
-``3 * age_period`` cycles must be less than 2^32 ns. The reset value of 2^30
-cycles (1.19 s) accepts fill times up to 2.38 s and keeps 3.58 s below
+Because a frame reads the age in stage B and clears it two cycles later, the
+increments in between are lost. Counted between the stage B of two frames of
+one service, the refill is therefore exact for an idle time of up to
+``2 * age_period + 3`` cycles, and both buckets are full beyond
+``3 * age_period + 2`` cycles. In between, the phase of the period counter
+decides. For example, with ``age_period`` 1, CIR 0, CBS 1 and EBS 0, a
+64-byte frame empties ``Tc``, and a second 64-byte frame of the service is
+red if it reaches stage B 4 or 5 cycles later, and green from 6 cycles on (9
+at ``age_period`` 2, 12 at 3). For the refill to be correct,
+``2 * age_period`` cycles must be at least the longest fill time of any
+profile (``CBS * 64 / (CIR * 2^-11)`` ns, likewise for EBS), and
+``3 * age_period + 3`` cycles must be less than 2^32 ns. The reset value of
+2^30 cycles (1.19 s) accepts fill times up to 2.38 s and keeps 3.58 s below
 4.29 s. The aging runs on the core clock alone and is independent of windows
 and of the report stream.
 
@@ -398,8 +407,8 @@ is sized for that current, not for the top's own 13 mW.
 Supply bumps stand on a 40 um grid for each rail, the VSS grid offset from
 the VDD grid by half a pitch in both directions, so that a 16 um VDD pad
 covers three M9 straps and a VSS pad two.
-Sign-off feeds each rail at points 4 um apart along its M9 strap under each
-of the rail's pads (flow/scripts/bump_sources.py writes them from the routed
+Sign-off feeds each rail at points 4 um apart on every M9 strap of the rail
+under each of its pads (flow/scripts/bump_sources.py writes them from the routed
 top). Static IR drop is shared between the levels: 0.4% of the supply inside
 a partition and 1.6% on the top's grid.
 
@@ -652,7 +661,8 @@ Record merge
 ^^^^^^^^^^^^
 
 Each partition has a 4-entry record FIFO. It holds one credit for each entry
-of its input buffer in the top and sends a record only while it holds a
+of its input buffer in the top, which has 4 entries, so a partition receives
+4 credit pulses after reset. It sends a record only while it holds a
 credit. The top merges the eight streams in a tree of two-way round-robin
 merges, with a registered stage and credit-based flow at each level. The root
 feeds a two-entry skid buffer whose ready is registered, and the skid buffer
@@ -722,6 +732,12 @@ partition, beside the partition and its south stage, and one for the top's
 own logic; all of them load the synchronizer's output in the same cycle. The minimum core reset covers the synchronizer, both edge
 registers and the longest pipeline that the reset clears with margin, and
 the ring reset covers its synchronizer and the station's registers.
+
+While a reset passes its synchronizer and edge registers, the outputs go on
+acting. Counted from the first rising edge that samples the reset low, they
+can act for 3 ``core_clk`` cycles at the top's ``core_rst_n``, 1 cycle at a
+partition's own ``core_rst_n`` and 2 ``ring_clk`` cycles at ``ring_rst_n``.
+A credit pulse or a record taken in those cycles is valid.
 
 A reset of one domain alone clears that domain only. During a core reset no
 credit is returned, ``rpt_valid`` is low, ``desc_valid`` is ignored and ring

@@ -59,7 +59,7 @@ design review (Findings from layout).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Descriptor rate per port, one service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
+| Descriptor rate per port, one service, without read-backs of that service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
 | Partition setup at SS, routed, derated | 0 | -34.2 ps on 4 endpoints in the sixth build; +15.3 ps in the fifth; -2.38 ps on 2 endpoints with the layer adjustments | partition's sixth build, sign-off checks without drc, 9352796; fifth build's sign-off run; build with the layer adjustments, sign-off checks without drc, cc54465 |
 | Partition hold, every mode and corner | 0 | +0.05 ps (+4.8 ps in the fifth build; -0.42 ps on one scan link with the layer adjustments) | the same runs |
 | Partition slew at SS | at most 90 ps | 184 pins over, worst 476 ps (228 in the fifth build, 1,071 in the fourth; 152 with the layer adjustments) | the same runs |
