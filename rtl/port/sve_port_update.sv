@@ -57,7 +57,7 @@ module sve_port_update (
   assign green_fits = (tc[31:26] != 6'd0) || (tc[25:12] >= length);
   assign yellow_fits = (te[31:26] != 6'd0) || (te[25:12] >= length);
   assign green_allowed = !color_aware || (color == 2'd0);
-  assign yellow_allowed = !color_aware || (color == 2'd1);
+  assign yellow_allowed = !color_aware || !color[1];
 
   assign is_green = metered && green_allowed && green_fits;
   assign is_yellow = metered && !is_green && yellow_allowed && yellow_fits;

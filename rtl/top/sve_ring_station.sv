@@ -56,7 +56,7 @@ module sve_ring_station
   logic             ack_sync;
   logic             core_ready;
   handshake_state_t handshake_state;
-  logic             core_reset_seen;
+  logic             handshake_abort;
   logic             response_capture;
   logic             response_refused;
   logic             response_clk;
@@ -176,6 +176,13 @@ module sve_ring_station
     .sync_out (core_ready)
   );
 
+  // Abandon a handshake whose ack has not been seen once the core reset is
+  // seen. The core must then find req low when its hold-off ends, so that a
+  // request refused here is never served after the reset.
+  assign handshake_abort = !core_ready
+                         && ((handshake_state == HANDSHAKE_WAIT)
+                          || ((handshake_state == HANDSHAKE_REQUEST) && !ack_sync));
+
   // Run the four-phase handshake, starting only once ack is seen low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,13 +196,15 @@ module sve_ring_station
           end
         end
         HANDSHAKE_WAIT: begin
-          if (!ack_sync) begin
+          if (handshake_abort) begin
+            handshake_state <= HANDSHAKE_IDLE;
+          end else if (!ack_sync) begin
             req <= 1'b1;
             handshake_state <= HANDSHAKE_REQUEST;
           end
         end
         HANDSHAKE_REQUEST: begin
-          if (ack_sync) begin
+          if (ack_sync || handshake_abort) begin
             req <= 1'b0;
             handshake_state <= HANDSHAKE_IDLE;
           end
@@ -207,19 +216,10 @@ module sve_ring_station
     end
   end
 
-  // Note a core reset during the request
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      core_reset_seen <= 1'b0;
-    end else if (!core_ready) begin
-      core_reset_seen <= 1'b1;
-    end
-  end
-
   // Take the response, or refuse while the core is in reset
   assign response_capture = ((handshake_state == HANDSHAKE_REQUEST) && ack_sync)
-                          || (accept && !core_ready);
-  assign response_refused = !core_ready || core_reset_seen;
+                          || handshake_abort || (accept && !core_ready);
+  assign response_refused = !core_ready;
 
   sve_clock_gate u_response_gate (
     .clk         (clk),
