@@ -141,6 +141,31 @@ set_timing_derate -late -net_delay {NET_LATE}
 """
 
 
+def clock_gate_access(path):
+    """Move the M1 shapes of every clock gate's CLK pin to OBS, and return the macros changed"""
+    text = path.read_text()
+    changed = 0
+
+    def move(match):
+        nonlocal changed
+        body = match.group(0)
+        pin = re.search(r"^  PIN CLK\n.*?^  END CLK\n", body, re.S | re.M)
+        if not pin:
+            return body
+        layer = re.search(r"^      LAYER M1 ;\n((?:        RECT [^\n]*\n)+)", pin.group(0), re.M)
+        if not layer or "LAYER M2 ;" not in pin.group(0) or "\n  OBS\n" not in body:
+            fail(f"{path.name}: {match.group(1)} has no CLK pin of M1 and M2 shapes beside an OBS")
+        new_pin = pin.group(0).replace(layer.group(0), "", 1)
+        body = body.replace(pin.group(0), new_pin, 1)
+        body = body.replace("\n  OBS\n", "\n  OBS\n    LAYER M1 ;\n" + layer.group(1), 1)
+        changed += 1
+        return body
+
+    text = re.sub(r"^MACRO (ICG\S+)\n.*?^END \1\n", move, text, flags=re.S | re.M)
+    path.write_text(text)
+    return changed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", help="folder that receives the copy, e.g. build/flow/tech")
@@ -173,6 +198,16 @@ def main():
         say(f"{path.name}: {changed} max_transition limits set to {MAX_TRANSITION_PS:g} ps")
     if total == 0:
         fail("no max_transition limit was tightened")
+
+    # Reach each clock gate's CLK pin on its own M2 shape. From an M1 shape
+    # the router drops a V1 next to the cell's own V1 in that pin, 20.6 nm
+    # corner to corner where the deck's V1.S.2 asks 23 nm, a rule that the
+    # technology LEF does not carry.
+    for path in sorted((copy / "lef").glob("asap7sc7p5t_28_*_1x_*.lef")):
+        count = clock_gate_access(path)
+        if count == 0:
+            fail(f"{path.name}: no clock gate found")
+        say(f"{path.name}: CLK pins of {count} clock gates reached on M2 only")
 
     # Age and derate the cells in every ORFS stage
     (copy / "derate.tcl").write_text(derate_script())
