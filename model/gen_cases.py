@@ -124,7 +124,7 @@ def color_of(profile, committed, excess, length, color):
     cost = length * BYTE
     if (not profile.color_aware or color == m.GREEN) and cost <= committed:
         return m.GREEN
-    if (not profile.color_aware or color == m.YELLOW) and cost <= excess:
+    if (not profile.color_aware or color in (m.GREEN, m.YELLOW)) and cost <= excess:
         return m.YELLOW
     return m.RED
 
@@ -134,7 +134,8 @@ class Prober:
 
     A model of the port follows every frame, and each burst is cut from the
     exact levels: frames that take a bucket below one byte's worth of tokens,
-    then one byte more, which must be red. Elapsed times are chosen to leave
+    then one byte more, which must be red, or yellow where a green-marked frame
+    still fits the excess bucket. Elapsed times are chosen to leave
     a level just short of a byte or on one, or a sum just short of or past
     its cap, so that an error of a few tokens changes a color.
     """
@@ -233,6 +234,22 @@ class Prober:
                 frames.append((keep + 1, color, m.RED))
         return frames
 
+    def settle(self, profile, levels, frames):
+        """Color frames against the levels [committed, excess] and debit them. Only a frame
+        planned red may come out otherwise, when the excess bucket takes a green-marked one."""
+        settled = []
+        for length, color, planned in frames:
+            result = color_of(profile, levels[0], levels[1], length, color)
+            if planned != m.RED and result != planned:
+                raise ValueError(f"planned color {planned} for {length} bytes of input color "
+                                 f"{color}, the levels give {result}")
+            if result == m.GREEN:
+                levels[0] -= length * BYTE
+            elif result == m.YELLOW:
+                levels[1] -= length * BYTE
+            settled.append((length, color, result))
+        return settled
+
     def plan_burst(self, service, time):
         """Frames (length, input color, planned color) that empty both refilled buckets,
         or leave a chosen number of bytes in them."""
@@ -255,11 +272,25 @@ class Prober:
             return log_uniform(rng, 1, level // BYTE)
 
         if profile.color_aware:
-            green = self.empty(committed, m.GREEN, m.GREEN, keep(committed), True)
-            yellow = self.empty(excess, m.YELLOW, m.YELLOW, keep(excess), True)
+            # Green-marked frames past the committed bucket fall to the excess one, so the
+            # yellow-marked burst that follows them is cut from what they leave.
+            levels = [committed, excess]
+            if rng.random() < 0.3:
+                yellow = self.settle(profile, levels,
+                                     self.empty(excess, m.YELLOW, m.YELLOW, keep(excess), True))
+                green = self.settle(profile, levels,
+                                    self.empty(committed, m.GREEN, m.GREEN, keep(committed), True))
+                frames = yellow + green
+            else:
+                green = self.settle(profile, levels,
+                                    self.empty(committed, m.GREEN, m.GREEN, keep(committed), True))
+                yellow = self.settle(profile, levels,
+                                     self.empty(levels[1], m.YELLOW, m.YELLOW, keep(levels[1]),
+                                                True))
+                frames = green + yellow
             if rng.random() < 0.1:
-                yellow.append((rng.randint(1, LONGEST), rng.choice((2, 3)), m.RED))
-            return yellow + green if rng.random() < 0.3 else green + yellow
+                frames.append((rng.randint(1, LONGEST), rng.choice((2, 3)), m.RED))
+            return frames
         # a color-blind frame goes to the excess bucket only once the committed one is empty
         green = self.empty(committed, rng.choice((m.GREEN, m.YELLOW)), m.GREEN, 0, False)
         left = keep(excess)
@@ -361,11 +392,12 @@ class Prober:
 
     # aging
 
-    def discriminate(self, profile, levels, color, index):
+    def discriminate(self, profile, levels, color, indices):
         """A frame length whose color differs between the two bucket levels, if any."""
         sizes = []
-        for level in levels:
-            sizes += [level[index] // BYTE + 1, level[index] // BYTE]
+        for index in indices:
+            for level in levels:
+                sizes += [level[index] // BYTE + 1, level[index] // BYTE]
         for size in sizes:
             if 1 <= size <= LONGEST and (color_of(profile, *levels[0], size, color)
                                          != color_of(profile, *levels[1], size, color)):
@@ -397,8 +429,14 @@ class Prober:
                     plan.append((part, color))
                     levels[0][index] -= part * BYTE
                     levels[1][index] -= part * BYTE
-            length = self.discriminate(profile, levels, color, index)
-            plan.append((length or rng.randint(1, 64), color))
+            # a frame that may use the committed bucket may also fall to the excess one
+            indices = (index,) if index else (0, 1)
+            length = self.discriminate(profile, levels, color, indices) or rng.randint(1, 64)
+            plan.append((length, color))
+            for level in levels:
+                result = color_of(profile, *level, length, color)
+                if result != m.RED:
+                    level[result] -= length * BYTE
         for length, color in plan:
             descriptor = self.traffic.frame(service, length, 0, self.ftd(service, False), color)
             if aged:
@@ -850,13 +888,22 @@ def metering():
     case.readback(1, 2, 6, tables=(5, 6))
     case.readback(2, 2, 7, tables=(6,))
 
+    # port 3: two green-marked frames at one time on a service that never refills, the second
+    # past the committed bucket and within the excess one
+    spill = 5
+    case.configure(spill, m.Profile(cir=0, eir=0, cbs=1, ebs=4, color_aware=1),
+                   m.Thresholds(flr=65535, ftd=40, fdv=40, ir=0), port=3)
+    traffic = case.traffic[3]
+    for _ in range(2):
+        streams[3].append(traffic.frame(spill, 64, 0, ftd=900, color=m.GREEN))
+    case.readback(0, 3, spill, tables=(3, 4), counters=True)
+
     # port 3: fresh services across a boundary
     fresh, first_yellow = 9, 10
     case.configure(fresh, m.Profile(cir=16, eir=0, cbs=20, ebs=0),
                    m.Thresholds(flr=0, ftd=20, fdv=0, ir=0), port=3)
     case.configure(first_yellow, m.Profile(cir=2048, eir=2048, cbs=40, ebs=40, color_aware=1),
                    m.Thresholds(flr=0, ftd=400, fdv=0, ir=0), port=3)
-    traffic = case.traffic[3]
     later[3].append(traffic.frame(fresh, 1280, 5, ftd=700, sequence=1000))
     later[3].append(traffic.frame(fresh, 64, 5, ftd=700, sequence=1001))
     later[3].append(traffic.frame(first_yellow, 100, 5, ftd=90_000, color=m.YELLOW))

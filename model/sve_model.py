@@ -452,7 +452,7 @@ class Port:
         if (not color_aware or descriptor.color == GREEN) and cost <= committed:
             outcome.color = GREEN
             committed -= cost
-        elif (not color_aware or descriptor.color == YELLOW) and cost <= excess:
+        elif (not color_aware or descriptor.color in (GREEN, YELLOW)) and cost <= excess:
             outcome.color = YELLOW
             excess -= cost
         service.committed = committed

@@ -118,6 +118,29 @@ def test_color_aware():
     assert blind.descriptor(frame(64, 0, color=3)).color == m.GREEN
 
 
+def test_color_aware_green_frame_past_the_committed_bucket_is_yellow():
+    # no refill, 64 bytes committed and 256 excess
+    port = port_with(m.Profile(cir=0, eir=0, cbs=1, ebs=4, color_aware=1), index=5)
+    first = port.descriptor(frame(64, 100, sequence=0, service=5))
+    assert first.color == m.GREEN and first.committed == 0
+    second = port.descriptor(frame(64, 100, sequence=1, service=5))
+    assert second.color == m.YELLOW
+    assert second.committed == 0 and second.excess == 192 * 4096
+    assert port.read(m.TABLE_YELLOW, 5) == (m.STATUS_DONE, 1 | 64 << 29)
+    assert port.read(m.TABLE_GREEN, 5) == (m.STATUS_DONE, 1 | 64 << 29)
+    assert port.red_frames == 0
+    # the excess bucket holds 192 bytes, so a 193-byte frame is red
+    assert port.descriptor(frame(193, 100, sequence=2, service=5)).color == m.RED
+    assert port.red_frames == 1
+
+
+def test_color_aware_yellow_frame_never_takes_the_committed_bucket():
+    port = port_with(m.Profile(cir=0, eir=0, cbs=4, ebs=1, color_aware=1))
+    assert port.descriptor(frame(128, 100, color=m.YELLOW)).color == m.RED
+    assert port.descriptor(frame(64, 100, sequence=1, color=m.YELLOW)).color == m.YELLOW
+    assert port.descriptor(frame(256, 100, sequence=2, color=m.GREEN)).color == m.GREEN
+
+
 def test_aging_takes_full_buckets_across_timestamp_wrap():
     port = port_with(m.Profile(cir=1, eir=0, cbs=10, ebs=0))
     assert port.descriptor(frame(640, 0)).color == m.GREEN
@@ -381,6 +404,23 @@ def test_a_changed_case_file_is_found(tmp_path):
     lines[5] = lines[5][:-1] + ("0" if lines[5][-1] != "0" else "1")
     changed.write_text("\n".join(lines) + "\n")
     assert stale_cases(tmp_path) == ["aging"]
+
+
+def test_cases_meter_green_marked_frames_into_the_excess_bucket():
+    import gen_cases
+    for build in (gen_cases.metering, gen_cases.services):
+        case = build()
+        ports, outcomes = case.run_model()
+        spilled = 0
+        for segment, results in zip(case.segments, outcomes):
+            for number, stream in enumerate(segment["streams"]):
+                for descriptor, outcome in zip(stream, results[number]):
+                    if outcome.color != m.YELLOW or descriptor.color != m.GREEN:
+                        continue
+                    service = ports[number].table[descriptor.service]
+                    spilled += m.Profile.from_word(service.profile).color_aware
+        print(f"{case.name}: {spilled} green-marked frames metered yellow in color-aware mode")
+        assert spilled > 0
 
 
 def test_case_header_layout():

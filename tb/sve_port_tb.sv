@@ -602,6 +602,43 @@ module sve_port_tb;
     end
   endtask
 
+  // Two green-marked frames at one time on a color-aware service that never
+  // refills. The second overflows the committed bucket of 64 bytes and fits
+  // the excess bucket of 256, so it must be yellow.
+  localparam int SPILL_SERVICE = 5;
+  localparam logic [63:0] SPILL_PROFILE = (64'd1 << 62) | (64'd1 << 60) | (64'd4 << 46) | (64'd1 << 32);
+
+  task automatic check_counter(input logic [2:0] table_number, input logic [7:0] index,
+                               input logic [63:0] expected, input string what);
+    logic [63:0] result;
+    request(1'b0, table_number, index, 64'd0, result);
+    if (result !== expected) begin
+      fail($sformatf("%s: table %0d index %0d reads %h, expected %h", what, table_number, index, result,
+                     expected));
+    end
+  endtask
+
+  task automatic green_spill();
+    longint limit;
+    note($sformatf("two green-marked 64-byte frames on color-aware service %0d, CBS 1, EBS 4, no refill",
+                   SPILL_SERVICE));
+    reset_partition();
+    wait_cycles(CREDIT_WAIT);
+    write_word(TABLE_PROFILE, 8'(SPILL_SERVICE), SPILL_PROFILE);
+    for (int frame = 0; frame < 2; frame++) begin
+      metered_queue.push_back({32'd100, 32'd0, 32'(frame), 8'd0, 14'd64, 2'd0, 8'(SPILL_SERVICE)});
+    end
+    limit = cycle + 400;
+    while ((metered_queue.size() != 0 || credits != FIFO_DEPTH) && cycle < limit) begin
+      @(negedge core_clk);
+    end
+    wait_cycles(16);
+    check_counter(TABLE_GREEN, 8'(SPILL_SERVICE), {35'd64, 29'd1}, "first frame green");
+    check_counter(TABLE_YELLOW, 8'(SPILL_SERVICE), {35'd64, 29'd1}, "second frame yellow");
+    check_counter(TABLE_PORT, REG_RED_FRAMES, 64'd0, "no red frame");
+    check_counter(TABLE_PORT, REG_REJECTED, 64'd0, "no rejected descriptor");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
 
@@ -637,6 +674,7 @@ module sve_port_tb;
     meter();
     check_tables();
     sweep();
+    green_spill();
     note($sformatf("%0d requests, %0d descriptors rejected, %0d records", acks_expected, descriptors_sent,
                    records_seen));
     finish_run();
