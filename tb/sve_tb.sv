@@ -192,6 +192,8 @@ module sve_tb;
   int core_reset_left = 0;
   bit core_deassert_pending = 1'b0;
   realtime core_deassert_time = 0.0;
+  realtime core_fall_time = 0.0;
+  realtime core_rise_time = 0.0;
   bit garbage_in_reset = 1'b0;
 
   function automatic longint now();
@@ -214,6 +216,10 @@ module sve_tb;
   int descriptors_sent = 0;
   int readbacks_issued [PORTS];
   int readbacks_at_arm [PORTS];
+
+  // one descriptor outside the scoreboard, sent with the port's next credit
+  bit probe_pending [PORTS];
+  logic [127:0] probe_data [PORTS];
 
   // the one service of a segment's descriptors on a port (-1 none yet, -2 several),
   // and the spans of statistics reads on that port
@@ -274,6 +280,8 @@ module sve_tb;
   initial begin
     for (int port = 0; port < port_total; port++) begin
       credits[port] = 0;
+      probe_pending[port] = 1'b0;
+      probe_data[port] = '0;
       readbacks_issued[port] = 0;
       readbacks_at_arm[port] = 0;
       segment_service[port] = -1;
@@ -703,6 +711,13 @@ module sve_tb;
           fail($sformatf("port %0d returned more credits than its FIFO has entries", port));
         end
       end
+      if (probe_pending[port] && credits[port] > 0) begin
+        valid_next[port] = 1'b1;
+        data_next[128 * port +: 128] = probe_data[port];
+        credits[port]--;
+        probe_pending[port] = 1'b0;
+        continue;
+      end
       if (sending && credits[port] > 0 && send_next[port] < send_stop[port]) begin
         if (pace_wait[port] > 0) begin
           pace_wait[port]--;
@@ -759,6 +774,7 @@ module sve_tb;
       core_reset_request = 0;
       core_deassert_pending = 1'b1;
       core_deassert_time = $realtime + core_reset_left * period_ns;
+      core_fall_time = $realtime;
     end else if (core_reset_left > 0) begin
       core_reset_left--;
       if (core_reset_left <= 2) begin
@@ -766,6 +782,7 @@ module sve_tb;
       end
       if (core_reset_left == 0) begin
         core_rst_n <= 1'b1;
+        core_rise_time = $realtime;
       end
     end
 
@@ -793,6 +810,8 @@ module sve_tb;
   localparam logic [7:0] REQUESTER_BASE = 8'h20;
 
   longint ring_cycle = 0;
+  longint core_rise_ring = 0;
+  bit core_high_at_ring = 1'b1;
   bit ring_held = 1'b0;
   bit ring_released_once = 1'b0;
   int ring_low_edges = 0;
@@ -819,6 +838,8 @@ module sve_tb;
   bit driving_request = 1'b0;
   longint request_start_core = 0;
   longint request_end_ring = 0;
+  realtime request_end_time = 0.0;
+  event request_last_byte;
   int requests_started = 0;
   bit passthrough_on = 1'b0;
 
@@ -835,6 +856,8 @@ module sve_tb;
   bit out_history [64];
   longint response_starts [$];
   longint last_response_start = 0;
+  realtime out_start_time = 0.0;
+  realtime last_response_time = 0.0;
 
   // responses
   byte unsigned response_bytes [$];
@@ -881,6 +904,7 @@ module sve_tb;
     if (length >= 2 && out_bytes[1] == STATION) begin
       responses_seen++;
       last_response_start = out_start;
+      last_response_time = out_start_time;
       response_starts.push_back(out_start);
       if (response_starts.size() > 8) begin
         void'(response_starts.pop_front());
@@ -943,6 +967,7 @@ module sve_tb;
       if (!out_active) begin
         out_active = 1'b1;
         out_start = ring_cycle;
+        out_start_time = $realtime;
         out_bytes.delete();
       end
       out_bytes.push_back(ring_out_data);
@@ -970,6 +995,8 @@ module sve_tb;
         idle_edges = 0;
         if (driving_request) begin
           request_end_ring = ring_cycle + 1;
+          request_end_time = $realtime;
+          -> request_last_byte;
         end
       end
       return;
@@ -1002,6 +1029,8 @@ module sve_tb;
         idle_edges = 0;
         if (driving_request) begin
           request_end_ring = ring_cycle + 1;
+          request_end_time = $realtime;
+          -> request_last_byte;
         end
       end
       return;
@@ -1042,6 +1071,12 @@ module sve_tb;
       ring_releasing = 1'b1;
       ring_releases++;
     end
+    // note the first ring edge that sees the core out of reset
+    if (core_rst_n === 1'b1 && !core_high_at_ring) begin
+      core_rise_ring = ring_cycle;
+    end
+    core_high_at_ring = core_rst_n === 1'b1;
+
     ring_monitor_step();
     if (ring_deasserting) begin
       flush_ring_expectations();
@@ -2194,6 +2229,216 @@ module sve_tb;
                    trials, cut));
   endtask
 
+  // A register write or profile write with core_rst_n low for the minimum
+  // length from core edge k after the first one that sees the request's last
+  // byte on ring_in_data. A write answered with status 2 must not be in force
+  // after the reset. One answered with status 0 must be in force if its
+  // response starts after the hold-off that follows the reset, and cleared by
+  // the reset if it starts before. Every k up to WRITE_CUT_EVERY is tried,
+  // then every eighth, to reach writes that finish before the reset.
+  localparam int WRITE_CUT_EVERY = 40;
+  localparam int WRITE_CUT_LAST = 56;
+  localparam logic [31:0] WINDOW_WRITTEN = 32'd3102;
+  localparam logic [31:0] AGE_WRITTEN = 32'd5003;
+  localparam int PROBE_SERVICE = 5;
+  localparam logic [63:0] PROBE_PROFILE = 64'h4000_000a_0000_0064;
+
+  task automatic write_after_reset_sweep();
+    ring_result_t result;
+    ring_result_t check;
+    string statuses;
+    string answer;
+    bit in_force;
+    for (int kind = 0; kind < 3; kind++) begin
+      string what;
+      case (kind)
+        0: what = "window_length";
+        1: what = "age_period";
+        default: what = "profile";
+      endcase
+      note($sformatf("%s writes with a core reset 0 to %0d core cycles after the last byte", what,
+                     WRITE_CUT_LAST));
+      statuses = "";
+      for (int k = 0; k <= WRITE_CUT_LAST; k += k < WRITE_CUT_EVERY ? 1 : 8) begin
+        int port;
+        int table_number;
+        int index;
+        logic [63:0] data;
+        port = k % PORTS;
+        table_number = kind == 2 ? 0 : 2;
+        index = kind == 0 ? 3 : (kind == 1 ? 2 : PROBE_SERVICE);
+        data = kind == 0 ? 64'(WINDOW_WRITTEN) : (kind == 1 ? 64'(AGE_WRITTEN) : PROBE_PROFILE);
+        wait_core(8);
+
+        // cut the write
+        fork
+          ring_request(1'b1, 1'b0, port, table_number, index, data, 0, 1, 0, result);
+          begin
+            @(request_last_byte);
+            repeat (k) @(posedge core_clk);
+            @(negedge core_clk);
+            pulse_core_reset(16, 1'b0);
+          end
+        join
+        if (!result.responded) begin
+          fail($sformatf("%s write with a core reset %0d cycles after its last byte got no response", what, k));
+          statuses = {statuses, "-"};
+          continue;
+        end
+        if (result.status != 0 && result.status != 2) begin
+          fail($sformatf("%s write with a core reset %0d cycles after its last byte answered status %0d",
+                         what, k, result.status));
+        end
+        statuses = {statuses, $sformatf("%0d", result.status)};
+        in_force = result.status == 0 && last_response_time > core_rise_time + 64.0 * period_ns;
+        answer = $sformatf("status %0d", result.status);
+        if (result.status == 0 && in_force) begin
+          answer = {answer, " after the hold-off"};
+        end else if (result.status == 0) begin
+          answer = {answer, " before the reset"};
+        end
+        if (kind == 0 && in_force) begin
+          note_window_length(WINDOW_WRITTEN, result.time_low, result.time_high);
+        end
+
+        // read the register back
+        if (kind < 2) begin
+          logic [63:0] expected;
+          if (kind == 0) begin
+            expected = in_force ? 64'(WINDOW_WRITTEN) : 64'(WINDOW_LENGTH_RESET);
+          end else begin
+            expected = in_force ? 64'(AGE_WRITTEN) : 64'd1 << 30;
+          end
+          ring_read(port, 2, index, check);
+          if (!check.responded || check.status != 0 || check.data != expected) begin
+            fail($sformatf("%s write answered %s (core reset %0d cycles after its last byte): port %0d register %0d reads %0d (status %0d), expected %0d",
+                           what, answer, k, port, index, check.data, check.status, expected));
+          end
+          continue;
+        end
+
+        // send one descriptor of the service, which only a provisioned service meters
+        probe_data[port] = {32'(1000 * (k + 1)), 32'(1000 * k), 32'd0, 8'd0, 14'd64, 2'd0, 8'(PROBE_SERVICE)};
+        probe_pending[port] = 1'b1;
+        while (probe_pending[port]) begin
+          @(posedge core_clk);
+        end
+        wait_core(60);
+        ring_read(port, 2, 1, check);
+        if (!check.responded || check.status != 0 || check.data != (in_force ? 64'd0 : 64'd1)) begin
+          fail($sformatf("profile write answered %s (core reset %0d cycles after its last byte): port %0d rejected %0d of 1 descriptor of service %0d (status %0d), expected %0d",
+                         answer, k, port, check.data, PROBE_SERVICE, check.status, in_force ? 0 : 1));
+        end
+      end
+      note($sformatf("%s writes, status by k (every k to %0d, then every eighth): %s", what,
+                     WRITE_CUT_EVERY, statuses));
+    end
+  endtask
+
+  // Move a core reset across an age_period write, one core cycle at a time,
+  // so that the write's last byte arrives from 1 ring cycle before
+  // core_rst_n rises to 1 after, and find the latest that still gets status
+  // 2. Offsets are in ring cycles, from the first ring edge that sees
+  // core_rst_n high to the edge at which the station samples the last byte.
+  // The write must be in force afterwards exactly when it was answered with
+  // status 0 after the hold-off.
+  localparam int REFUSED_AFTER_RISE = 0;
+  localparam int LATE_CUT_FIRST = 74;
+  localparam int LATE_CUT_LAST = 100;
+  localparam int LATE_OFFSETS = 8;
+  localparam int LATE_LOWEST = -4;
+
+  task automatic late_refusal_sweep();
+    ring_result_t result;
+    ring_result_t check;
+    int refused [LATE_OFFSETS];
+    int served [LATE_OFFSETS];
+    realtime latest_refused_ns [LATE_OFFSETS];
+    realtime earliest_served_ns [LATE_OFFSETS];
+    for (int slot = 0; slot < LATE_OFFSETS; slot++) begin
+      refused[slot] = 0;
+      served[slot] = 0;
+      latest_refused_ns[slot] = -1.0e9;
+      earliest_served_ns[slot] = 1.0e9;
+    end
+    note($sformatf("core resets %0d to %0d core cycles after the first byte of a write", LATE_CUT_FIRST,
+                   LATE_CUT_LAST));
+    for (int offset = LATE_CUT_FIRST; offset <= LATE_CUT_LAST; offset++) begin
+      int after_rise;
+      int slot;
+      int port;
+      realtime sampled;
+      logic [63:0] expected;
+      port = offset % PORTS;
+      wait_core(8);
+      fork
+        ring_request(1'b1, 1'b0, port, 2, 2, 64'(AGE_WRITTEN), 0, 1, 0, result);
+        begin
+          int started;
+          started = requests_started;
+          while (requests_started == started) begin
+            @(posedge core_clk);
+          end
+          wait_core(offset);
+          pulse_core_reset(16, 1'b0);
+        end
+      join
+      // the station samples the last byte one ring cycle after it is driven
+      after_rise = int'(request_end_ring - core_rise_ring);
+      sampled = request_end_time + 10.0;
+      if (!result.responded) begin
+        fail($sformatf("write with a core reset %0d cycles after its first byte got no response", offset));
+        continue;
+      end
+      if (sampled > core_fall_time && sampled < core_rise_time && result.status != 2) begin
+        fail($sformatf("write whose last byte arrived while core_rst_n was low answered status %0d, expected 2",
+                       result.status));
+      end
+      if (after_rise > REFUSED_AFTER_RISE && result.status != 0) begin
+        fail($sformatf("write whose last byte arrived %0d ring cycles after core_rst_n rose answered status %0d, expected 0 from %0d on",
+                       after_rise, result.status, REFUSED_AFTER_RISE + 1));
+      end
+      expected = result.status == 0 && last_response_time > core_rise_time + 64.0 * period_ns
+                 ? 64'(AGE_WRITTEN) : 64'd1 << 30;
+      ring_read(port, 2, 2, check);
+      if (!check.responded || check.status != 0 || check.data != expected) begin
+        fail($sformatf("age_period write answered status %0d, last byte %0d ring cycles after core_rst_n rose: port %0d register 2 reads %0d (status %0d), expected %0d",
+                       result.status, after_rise, port, check.data, check.status, expected));
+      end
+
+      // tally by offset from the rise
+      slot = after_rise - LATE_LOWEST;
+      if (slot < 0 || slot >= LATE_OFFSETS) begin
+        continue;
+      end
+      if (result.status == 2) begin
+        refused[slot]++;
+        if (sampled - core_rise_time > latest_refused_ns[slot]) begin
+          latest_refused_ns[slot] = sampled - core_rise_time;
+        end
+      end else begin
+        served[slot]++;
+        if (sampled - core_rise_time < earliest_served_ns[slot]) begin
+          earliest_served_ns[slot] = sampled - core_rise_time;
+        end
+      end
+    end
+    for (int slot = 0; slot < LATE_OFFSETS; slot++) begin
+      string times;
+      times = "";
+      if (refused[slot] != 0) begin
+        times = $sformatf(", status 2 up to %0.2f ns after the rise", latest_refused_ns[slot]);
+      end
+      if (served[slot] != 0) begin
+        times = {times, $sformatf(", status 0 from %0.2f ns", earliest_served_ns[slot])};
+      end
+      if (refused[slot] + served[slot] != 0) begin
+        note($sformatf("last byte %0d ring cycles after the rise: %0d with status 2, %0d with status 0%s",
+                       slot + LATE_LOWEST, refused[slot], served[slot], times));
+      end
+    end
+  endtask
+
   // Sweep a reset over a ring read or write, one start per ring cycle. Core
   // resets also move their phase within the ring cycle from trial to trial.
   task automatic run_reset_sweep(input bit write);
@@ -2300,6 +2545,9 @@ module sve_tb;
                    trials, late_errors, late_cut));
     if (!write) begin
       hold_off_cut_sweep();
+    end else begin
+      write_after_reset_sweep();
+      late_refusal_sweep();
     end
     final_checks_now();
   endtask
