@@ -362,7 +362,9 @@ After a ring reset, a frame is received if its first byte arrives in the
 first cycle after ``ring_rst_n`` is sampled high or later. A frame that is
 already under way when the reset ends is dropped up to its end. After a core
 reset, the core side waits 64 ``core_clk`` cycles before it serves a request,
-so a request issued then is delayed, not refused.
+so a request issued then is delayed, not refused. Only a request whose last
+byte is sampled no later than 3 ``core_clk`` cycles (3.3 ns) after
+``core_rst_n`` rises can still get status 2.
 
 Ring timing
 ^^^^^^^^^^^

@@ -215,7 +215,7 @@ With ``ca`` the color-aware flag and ``c`` the input color:
 
 1. If (``ca = 0`` or ``c = green``) and ``L * 2^12 <= Tc'``, the frame is
    green and ``Tc' -= L * 2^12``.
-2. Else if (``ca = 0`` or ``c = yellow``) and ``L * 2^12 <= Te'``, the frame
+2. Else if (``ca = 0`` or ``c`` is not red) and ``L * 2^12 <= Te'``, the frame
    is yellow and ``Te' -= L * 2^12``.
 3. Else the frame is red and neither bucket is debited.
 
@@ -699,12 +699,17 @@ synchronizes ``ack``, takes the response and lowers ``req``; the core side
 lowers ``ack``. The data registers of the crossing are not reset. A reset
 can end a handshake but never start one:
 
-* After a core reset, the core side answers a ``req`` that is still high
-  with status 2, without serving it.
-* After a ring reset, the ring side starts no request until it sees ``ack``
-  low.
 * While the core is in reset, as seen through a synchronizer in the ring
   domain, the ring side answers requests with status 2 without a handshake.
+* Once the ring side sees a core reset, it abandons a handshake whose
+  ``ack`` it has not yet seen. It lowers ``req`` (or never raises it) and
+  answers status 2. The core side waits 64 cycles after its reset, so it
+  finds ``req`` low and serves nothing, and a request answered with status 2
+  is never carried out after the reset.
+* After a core reset, the core side answers a ``req`` that has stayed high
+  from its reset to the end of that wait with status 2, without serving it.
+* After a ring reset, the ring side starts no request until it sees ``ack``
+  low.
 
 Resets
 ------
