@@ -986,6 +986,22 @@ def metering():
     case.readback(2, 7, 21, tables=(3, 4))
     case.readback(2, 7, 23, tables=(4,), counters=True)
 
+    # every port: a coupled overflow past the excess cap with both buckets above 2**26 tokens
+    large = 40
+    case.configure(large, m.Profile(cir=32768, eir=8192, cbs=512, ebs=512, color_aware=1,
+                                    coupling=1),
+                   m.Thresholds(flr=65535, ftd=40, fdv=40, ir=0))
+    for port in range(PORTS):
+        traffic = case.traffic[port]
+        third[port].append(traffic.frame(large, 8192, 5, color=m.GREEN))
+        third[port].append(traffic.frame(large, 8192, 0, color=m.YELLOW))
+        # The first two frames leave both buckets at 3 * 2**25 tokens. After 2048 ns the
+        # coupled sum passes the excess cap by 24576 bytes, so the last frame here is yellow
+        # only if Te was left above its cap.
+        for length, gap in ((16000, 2048), (16383, 0), (385, 0), (1000, 0)):
+            third[port].append(traffic.frame(large, length, gap, color=m.YELLOW))
+        case.readback(2, port, large, tables=(), red=True)
+
     # one service per port at full rate, read back again and again while it flows
     fourth = []
     for port in range(PORTS):

@@ -431,3 +431,40 @@ def test_case_header_layout():
     assert (word >> 32) & m.MASK32 == 1200
     assert (word >> 64) & m.MASK32 == 300
     assert (word >> 128) & m.MASK32 == 700
+
+
+def test_metering_caps_a_coupled_overflow_of_large_buckets(monkeypatch):
+    import gen_cases
+    case = gen_cases.metering()
+    _, capped = case.run_model()
+
+    # leave Te above its cap where both buckets hold 2**26 tokens or more
+    refill = m.Port.refill
+    spilled = []
+
+    def uncapped(port, index, rx_time):
+        service = port.table[index]
+        profile = m.Profile.from_word(service.profile)
+        committed, excess = refill(port, index, rx_time)
+        if service.fresh or service.age == 3 or not profile.coupling:
+            return committed, excess
+        if service.committed < 2**26 or service.excess < 2**26:
+            return committed, excess
+        elapsed = (rx_time - service.last_refill) & m.MASK32
+        total = (service.excess + 2 * elapsed * profile.eir + service.committed
+                 + 2 * elapsed * profile.cir - committed)
+        if total > excess:
+            spilled.append(port.number)
+        return committed, max(excess, total)
+
+    monkeypatch.setattr(m.Port, "refill", uncapped)
+    _, free = case.run_model()
+    changed = set()
+    for segment, results in enumerate(capped):
+        for number, outcomes in enumerate(results):
+            colors = [outcome.color for outcome in outcomes]
+            if colors != [outcome.color for outcome in free[segment][number]]:
+                changed.add(number)
+    print(f"coupled overflows past the excess cap on ports {sorted(set(spilled))}, "
+          f"colors changed on ports {sorted(changed)}")
+    assert changed == set(range(m.PORTS))
