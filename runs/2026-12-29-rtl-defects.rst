@@ -112,6 +112,18 @@ on the RTL it passed 16 of 16. The function checks were then run again
      - 30 of 30 and 20 of 20 caught, mutant 5 by ``test=metering``
      - ``SIGNOFF PARTIAL sve_top (not signed off): 5 passed``
 
+Coverage passed at both levels: the partition 617 of 617 lines and 233 of
+233 branches, the top 994 of 1,002 lines (99.2%) and 409 of 412 branches
+(99.3%). The top's misses include the configuration master's stale answer
+(``answer_stale`` in ``sve_cfg_master``, its two branches and their lines),
+which the mend leaves unreached at the rated clocks: the station drops
+``req`` within a few ring cycles of seeing the core reset, long before the
+master's 64-cycle wait ends. The answer is kept, because with a ring clock so
+slow that the station sees the core reset only after the master's wait has
+ended, it is what stops the master from serving a request that the station
+then refuses. No coverage exclusion
+was written for it, and a mutant drawn there would survive the bench.
+
 Not run here: a control with the mutant in port 2 alone and the earlier
 cases.
 
