@@ -510,8 +510,10 @@ Findings from layout
        found 2 such pairs in the sixth build, 5 in the build with the layer
        adjustments and 1 in the top's own wiring, all at clock gates' CLK
        pins; the deck runs on a sample of windows.
-     - Not fixed. The cell's CLK pin has an M2 shape of its own, so access
-       on M2 without a V1 cut beside the cell's cuts is the way to try
-       first, in the flow's copy of the platform or the router's pin access
-       settings.
-     - Run record "Whole sign-off runs of the current builds". Open
+     - The flow's copy of the platform moves the M1 shapes of every clock
+       gate's CLK pin to OBS, so the router reaches the pin on its own M2
+       shape (3d9c6d3). On a 32-gate test block, the kit's abstracts gave
+       5 router V1 cuts on clock nets inside the gates and the copy's none.
+     - Run records "Whole sign-off runs of the current builds" and
+       "sve_port, rebuilt on the mended RTL". Open until a whole sign-off
+       run of a build with the copy passes drc

@@ -14,43 +14,30 @@ top, `sve_top`, with 64 SRAM macros in all.
 
 ![sve_top after routing: the eight partitions in one row, the south register row beneath them, the record merge in the north strip and the ring master and window sequencer in the west column](runs/pictures/sve_top_flow_eco_6_final.png)
 
-The routed top as it stands in its current build (run record "sve_top,
-south window ECO made by the flow"); the routed partition is in
+The routed top of the last top build, on the RTL before the mend of
+6a4ce9c (run record "sve_top, south window ECO made by the flow"); the
+routed partition of that time is in
 [runs/pictures/sve_port_6_final.png](runs/pictures/sve_port_6_final.png).
 
 ## Status
 
-Both levels are built from RTL to routed GDS, and neither is signed off:
-no sign-off run has ended `SIGNOFF PASS` at either level.
+No sign-off run has ended `SIGNOFF PASS` at either level.
 
-- The partition's current build (its sixth, on which the top stands)
-  fails setup at SS by 34.2 ps on 4 endpoints, slew on 184 pins and the VDD
-  drop (0.444% against 0.4%), all three on the pending list, and its whole
-  sign-off run fails drc on one marker that is not (a V1 spacing rule at a
-  clock gate's pin that the router does not check; design review L22):
-  SIGNOFF FAIL with 24 checks passing (run record "Whole sign-off runs of
-  the current builds"). Each of the three classes stays open after
-  three or more attempts; the best figures, -2.38 ps on 2 endpoints and 152
-  pins, come from the build with the global router's layer adjustments,
-  which are now the partition's settings, and which also misses hold by
-  0.42 ps on one scan link at FF and reads VDD 0.447% and VSS 0.406%
-  (run record "sve_port, global routes moved up: the layer adjustments").
-- The top's current build, the tenth top after its south window ECO and two
-  further passes, passes 27 checks of its whole sign-off run: slack at
-  every corner and mode, slew, routing, grid, IR, LVS, power, clocks, the
-  benches, coverage, mutants and goals among them. It fails drc on one
-  marker, the partition's own V1.S.2 marker seen in partition 5, and
-  levels is open, since the partition has no passing run (run records
-  "sve_top, south window ECO made by the flow" and "Whole sign-off runs of
-  the current builds"). This database came from the
-  ECO scripts with a hand list of tap shifts and two further passes; `make
-  top-eco`, which chooses the shifts itself, passed slack and slew on a copy
-  of the tenth top and left 3 corner-spacing markers after its first marker
-  round.
-- Release 1.0 is not made. Its `make signoff` from a clean checkout was
-  started on 2026-12-28 in a clone outside this checkout; a full run takes
-  longer than one working session, and its results will replace the figures
-  below where they differ.
+- The RTL was mended at 6a4ce9c: a colour-aware frame marked green that
+  overflows `Tc` but fits `Te` is now yellow, and a request answered with
+  status 2 after a core reset is never carried out after it (run record
+  "Two RTL defects: the colour rule and a core reset at the ring
+  crossing"). The bench, coverage and mutant checks pass at both levels on
+  the mended RTL, 30 of 30 and 20 of 20 mutants caught at each.
+- Both levels must be built again from the mended RTL. The partition's
+  rebuild is recorded in "sve_port, rebuilt on the mended RTL", with the
+  clock gates' CLK pins reached on their M2 shapes (design review L22). The
+  top has not been built on the mended RTL yet.
+- The layout figures in the table below, and the pending list, come from
+  the builds on the RTL before the mend (the partition's sixth build and
+  the tenth top), each with the run and commit that it names. Those builds
+  are not in the build folder any more.
+- Release 1.0 is not made.
 
 The figures come from the runs recorded in [runs/](runs/index.rst), each on
 the commit that the run names; the closure of each class, with its
@@ -80,9 +67,9 @@ design review (Findings from layout).
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
 | Partition cells (estimate) | 102,000 planned, at most 153,000 (sign-off's count, buffers and ties aside) | 47,408 at 64 services (51,186 cells out of synthesis) | sign-off's size check, partition's runs; rebuild, ffba233 |
 | Top cells (estimate) | 42,000 planned, at most 63,000 | 19,871 (20,870 out of synthesis) | sign-off's size check (`top23b`); `top-synth`, b97997e |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 96.7% (29 of 30), 100% (20 of 20); the survivor proved equivalent | `signoff run --only bench,coverage,mutants`, 6edf784 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20); the survivor proved equivalent | top's second whole sign-off run; `make mutant-proofs` |
-| Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.8% of lines (989 of 991) and 99.8% of branches (409 of 410) | partition's second whole run; `function-top`, a1a374e |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20), one more in each draw proved equivalent by sign-off | `signoff run --only lock,design,bench,coverage,mutants` on the mended RTL, 175ef77 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | the same run at the top, 175ef77 |
+| Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.2% of lines (994 of 1,002) and 99.3% of branches (409 of 412) | the same runs, 175ef77 |
 | Sign-off of the partition | SIGNOFF PASS | sixth build's whole run: FAIL with 24 checks passing; drc failed on one V1.S.2 marker at a clock gate's pin (design review L22); setup, slew and the VDD drop open (fifth build's whole run: FAIL with 25 passing) | `signoff run signoff/sve_port.toml`, sixth build, df9ef26 (run record "Whole sign-off runs of the current builds") |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
@@ -110,7 +97,11 @@ no level is signed off. Both levels' whole runs fail drc on the same
 marker inside the partition (design review L22), which no pending row
 covers.
 
-Known weaknesses: the detailed router drops its own V1 cut onto a clock
+Known weaknesses: the configuration master's stale answer after a core
+reset is no longer reached at the rated clocks, so the top's coverage
+misses its lines and a mutant drawn there would survive (run record "Two
+RTL defects: the colour rule and a core reset at the ring crossing"); on
+the builds before the mend, the detailed router drops its own V1 cut onto a clock
 gate's CLK pin beside the cell's own cut (a few in each build, design
 review L22), which sign-off's drc finds when its sample of windows holds
 one; the held router of the ECO stages does not see corner
@@ -124,7 +115,9 @@ settings are those of the build with the layer adjustments.
 
 The RTL is frozen at commit ffba233 (first frozen at cca99ee; ffba233 keeps
 each service's age in its own block, because synthesis had flattened the age
-array so that the RTL comparison could pair none of its registers). Any later
+array so that the RTL comparison could pair none of its registers). 6a4ce9c
+mends two defects that failing tests showed (the colour-aware rule and
+status 2 after a core reset). Any later
 change to `rtl/` needs a
 reason from a report, a review finding or a failing test, and its commit
 names that reason.
