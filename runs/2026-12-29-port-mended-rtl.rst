@@ -48,7 +48,7 @@ Stages
      - 15:26
      - 67,340 cells, utilization 65.5%, WNS +1 ps at WC, hold +10 ps at BC
    * - global routing
-     - not finished at 18:50
+     - not finished at 19:55
      - 0 overflow, 43.7% of the resources used (M3 61.9%, M6 24.4%),
        761,427 um; repairs on the global routes: 942 slew violations
        repaired with 1,717 buffers, setup WNS +0.6 ps after repairing 690
@@ -56,6 +56,9 @@ Stages
 
 Global routing's incremental step after the timing repair runs on one
 thread and took most of the stage's time, as in earlier builds.
-At 18:50 that step had run for more than three hours and the stage had not
-ended, so detailed routing, the final stage, the ECO stage and the views are
-still to come. Nothing of this build has been through sign-off yet.
+The stage started at 15:27. Its incremental step after the timing repair
+(``global_route -end_incremental``) began at about 15:58 and was still
+running at 19:55, on about one thread, so detailed routing, the final
+stage, the ECO stage and the views are still to come. Nothing of this
+build has been through sign-off yet. A session that stops the run restarts
+the stage from the clock tree's database.
