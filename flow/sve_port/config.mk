@@ -141,6 +141,13 @@ export CAP_MARGIN = 20
 # route estimate from 198 to 89, and a second one back up to 108.
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/post_global_route.tcl
 export SVE_GRT_REPAIR_ROUNDS = 1
+
+# The stage's repairs are followed by full global routes, not incremental
+# ones: after the timing repair the incremental routing ran over three hours
+# on one thread, where routing every net takes about five minutes (run
+# record "sve_port, rebuilt on the mended RTL")
+export SKIP_INCREMENTAL_REPAIR = 1
+export SVE_GRT_FULL_REPAIR = 1
 # The repair stage on the routes (flow/scripts/grt_repair_stage.tcl, make
 # port-route) runs SVE_GRT_STAGE_ROUNDS rounds of slew, setup and hold
 # repair, none when 0. It is off: on the sixth build's routes it doubled the
