@@ -54,11 +54,42 @@ Stages
        repaired with 1,717 buffers, setup WNS +0.6 ps after repairing 690
        endpoints, hold +10.0 ps after 526 buffers
 
-Global routing's incremental step after the timing repair runs on one
-thread and took most of the stage's time, as in earlier builds.
 The stage started at 15:27. Its incremental step after the timing repair
 (``global_route -end_incremental``) began at about 15:58 and was still
 running at 19:55, on about one thread, so detailed routing, the final
 stage, the ECO stage and the views are still to come. Nothing of this
 build has been through sign-off yet. A session that stops the run restarts
 the stage from the clock tree's database.
+
+Global routing without the incremental steps
+--------------------------------------------
+
+The first run's log (``5_1_grt.log``) gives the stage's steps: pin access
+571 s, the global route 298 s, the slew repair 704 s, then the incremental
+global route of the changed nets 3,301 s, the timing repair 1,408 s, and
+the second incremental global route, which began at 17:11 and was still
+running, on about one thread, when the session stopped the run three hours
+later. The flow's incremental routing was thus eleven times slower than a
+full route of every net after the slew repair, and it did not end after the
+timing repair.
+
+The flow now skips its own repairs on the global routes
+(``SKIP_INCREMENTAL_REPAIR = 1``) and runs the same repairs, with the same
+settings, in the post-global-route hook (``SVE_GRT_FULL_REPAIR = 1``), each
+followed by legal placement and a full global route (commit "Partition
+flow: full global routes after the global-route stage's repairs").
+
+Second run, from the clock tree's database (20:36): pin access 544 s, the
+global route 281 s (0 overflow, 761,427 um, as in the first run), the slew
+repair 341 s with the same result (942 violations, 1,717 buffers, 335
+resizes). The full route after it ended with 179 overflow after 30 extra
+iterations (M6 145, M5 25, M4 8, M2 1; 800,979 um, 46.2% of the resources
+used), in 12 gcells of the context array between x = 32 and 38 um and
+y = 58 and 81 um; the congestion reports of iterations 25 and 30 were the
+same size, so more iterations would not have removed it. The stage failed
+(``GRT-0116``).
+
+Third run, from the clock tree's database (21:34), with the global router's
+adjustments on M5 and M6 lowered from 0.15 and 0.10 to 0.10 and 0.05, which
+gives the two layers where the overflow lay about 6% more tracks; M2 to M4
+keep theirs, so the long nets still start above the array's pins.

@@ -166,8 +166,13 @@ export SVE_GRT_STAGE_ROUNDS = 0
 # (17), and the flow's extraction after the swaps read setup -2.4 ps and 152
 # slew pins against -34.2 ps and 184. M2 0.55 and M3 0.45 overflowed
 # (run record "sve_port, global routes moved up: the layer adjustments").
+# M5 and M6 take 0.10 and 0.05, not 0.15 and 0.10: with those, the full
+# global route after the slew repair's 1,717 buffers ended with 179
+# overflow (M6 145, M5 25, M4 8, M2 1) in 12 gcells of the context array
+# after 30 extra iterations, the last ten of which did not reduce it (run
+# record "sve_port, rebuilt on the mended RTL").
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_layers.tcl
-export SVE_GRT_LAYER_ADJUST = M2 0.45 M3 0.35 M4 0.25 M5 0.15 M6 0.1
+export SVE_GRT_LAYER_ADJUST = M2 0.45 M3 0.35 M4 0.25 M5 0.10 M6 0.05
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
