@@ -90,6 +90,41 @@ same size, so more iterations would not have removed it. The stage failed
 (``GRT-0116``).
 
 Third run, from the clock tree's database (21:34), with the global router's
-adjustments on M5 and M6 lowered from 0.15 and 0.10 to 0.10 and 0.05, which
-gives the two layers where the overflow lay about 6% more tracks; M2 to M4
-keep theirs, so the long nets still start above the array's pins.
+adjustments on M5 and M6 lowered from 0.15 and 0.10 to 0.10 and 0.05. The
+resources of M6 did not change (458,108 tracks, 12.26% below the layer's
+own in both runs: its straps take more than either adjustment), M5 gained
+0.8%, and the full route after the slew repair ended again with overflow
+after 30 extra iterations: 172 (M6 142, M5 28, M4 2). Each failing route's
+2D congestion report names only 2 to 12 gcells, each over by one or two
+tracks, so the routes fit in two dimensions and the overflow comes from the
+layer assignment on the horizontal layers.
+
+Trials of a full global route on the slew-repaired database of the third
+run's settings (written by a scratch script of this session, not
+committed, that repeats the stage's steps up to the slew repair's legal
+placement), each on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment M2 / M3 / M4 / M5 / M6
+     - Extra iterations
+     - Overflow
+     - Use M4 / M5 / M6
+   * - 0.45 / 0.35 / 0.25 / 0.10 / 0.05 (third run)
+     - 30
+     - 172
+     - 44.8% / 44.1% / 27.0%
+   * - 0.45 / 0.35 / 0.15 / 0.10 / 0.10
+     - 17
+     - 0
+     - 39.1% / 43.0% / 23.7%
+   * - 0.45 / 0.35 / 0.10 / 0.05 / 0.10
+     - 12
+     - 0
+     - 38.7% / 40.6% / 20.1%
+
+M2 and M3 keep 0.45 and 0.35 in both trials, so the long nets still start
+above the array's pins. The last setting is the partition's: it leaves the
+most room for the timing repair's buffers, which are routed in a second
+full route. Fourth run from the clock tree's database at 22:46.

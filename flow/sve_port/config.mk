@@ -166,13 +166,16 @@ export SVE_GRT_STAGE_ROUNDS = 0
 # (17), and the flow's extraction after the swaps read setup -2.4 ps and 152
 # slew pins against -34.2 ps and 184. M2 0.55 and M3 0.45 overflowed
 # (run record "sve_port, global routes moved up: the layer adjustments").
-# M5 and M6 take 0.10 and 0.05, not 0.15 and 0.10: with those, the full
-# global route after the slew repair's 1,717 buffers ended with 179
-# overflow (M6 145, M5 25, M4 8, M2 1) in 12 gcells of the context array
-# after 30 extra iterations, the last ten of which did not reduce it (run
-# record "sve_port, rebuilt on the mended RTL").
+# M4 and M5 take 0.10 and 0.05, not 0.25 and 0.15. The full global route
+# after the slew repair's 1,717 buffers ended with 179 overflow (M6 145, M5
+# 25, M4 8, M2 1) after 30 extra iterations, and still with 172 when M5 and
+# M6 took 0.10 and 0.05: M6's straps already take 12.3% of its tracks, more
+# than either adjustment, so M6 gained none. From the same repaired
+# database, M4 at 0.15 routed with 0 overflow after 17 extra iterations, M4
+# at 0.10 with M5 at 0.05 after 12 (run record "sve_port, rebuilt on the
+# mended RTL"); the second leaves more room for the timing repair's buffers.
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/grt_layers.tcl
-export SVE_GRT_LAYER_ADJUST = M2 0.45 M3 0.35 M4 0.25 M5 0.10 M6 0.05
+export SVE_GRT_LAYER_ADJUST = M2 0.45 M3 0.35 M4 0.10 M5 0.05 M6 0.1
 
 # Repair after detailed routing
 # Slew, setup and hold are repaired against the extracted routing, and only
