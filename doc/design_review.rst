@@ -514,6 +514,9 @@ Findings from layout
        gate's CLK pin to OBS, so the router reaches the pin on its own M2
        shape (3d9c6d3). On a 32-gate test block, the kit's abstracts gave
        5 router V1 cuts on clock nets inside the gates and the copy's none.
+       In the partition built on the mended RTL with the copy, a probe of
+       the final database counted 0 router V1 cuts of clock nets inside its
+       1,349 clock gates.
      - Run records "Whole sign-off runs of the current builds" and
        "sve_port, rebuilt on the mended RTL". Open until a whole sign-off
        run of a build with the copy passes drc

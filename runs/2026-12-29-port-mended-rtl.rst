@@ -48,11 +48,8 @@ Stages
      - 15:26
      - 67,340 cells, utilization 65.5%, WNS +1 ps at WC, hold +10 ps at BC
    * - global routing
-     - not finished at 19:55
-     - 0 overflow, 43.7% of the resources used (M3 61.9%, M6 24.4%),
-       761,427 um; repairs on the global routes: 942 slew violations
-       repaired with 1,717 buffers, setup WNS +0.6 ps after repairing 690
-       endpoints, hold +10.0 ps after 526 buffers
+     - first run stopped by the session's end; fourth run 23:37
+     - see below
 
 The stage started at 15:27. Its incremental step after the timing repair
 (``global_route -end_incremental``) began at about 15:58 and was still
@@ -128,3 +125,84 @@ M2 and M3 keep 0.45 and 0.35 in both trials, so the long nets still start
 above the array's pins. The last setting is the partition's: it leaves the
 most room for the timing repair's buffers, which are routed in a second
 full route. Fourth run from the clock tree's database at 22:46.
+
+Fourth run: global routing, detailed routing and the ECO stages
+---------------------------------------------------------------
+
+``make port-views`` from the clock tree's database at e9de6be, 8 threads.
+Figures are the flow's own lines (``5_1_grt.log``, ``5_2_route.log``,
+``eco_signoff.log``, ``report_5_route``) unless a line says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - global route
+     - 0 overflow after 1 extra iteration, 40.9% of the resources used,
+       746,020 um, 108 s
+   * - slew repair, full route
+     - 749 violations, 1,342 buffers in 710 nets, 239 resizes; 0 overflow,
+       759,103 um
+   * - timing repair, full route
+     - setup: 378 endpoints, WNS -242.3 ps to +0.24 ps (32 buffers
+       inserted, 54 removed, 141 resizes, 8 pin swaps); hold: 797
+       endpoints, ended at -18.6 ps on the scan input of
+       ``u_pipe/c_ftd[28]`` with ``RSZ-0064`` (unable to repair all hold
+       checks within margin); 0 overflow, 771,750 um
+   * - one more slew round, full route
+     - 377 violations on the routes before, 423 found by the repair, 779
+       buffers, 263 left after it; 0 overflow, 789,479 um; the stage took
+       3,026 s in all
+   * - detailed routing
+     - 41,775 violations after the first pass, 0 after 23 passes; 643.8 mm
+       of wire, 902,182 vias; 1 h 16 min, 14.4 GB at its peak
+   * - repair after routing (flow's extraction)
+     - in: setup -217.3 ps, hold -25.7 ps, 553 slew violations; 1,605
+       cells to SLVT for setup (35 given back for hold), 87 slowed for hold,
+       62 slew drivers to SLVT; out: 431 slew violations, hold -21.2 ps
+   * - after the final stage (``report_5_route``)
+     - 71,689 cells, utilization 67.2%, SLVT 14.8%, WNS -24 ps, TNS -57 ps
+       at WC, hold +9 ps at BC
+   * - flavour swaps against sign-off's parasitics (``eco_signoff``)
+     - in: setup -55.5 ps (TNS -673.1 ps), hold -18.0 ps, 431 slew
+       violations; 13 cells to SLVT (6 given back for hold), 15 slowed for
+       hold, then no endpoint under the margin took a swap; out: hold
+       -18.0 ps, 431 slew violations
+   * - views
+     - LEF and the WC, BC and TC liberty views, one session each, 01:13
+
+The first pass of detailed routing left more violations than the build
+with the layer adjustments (41,775 against 35,358) but the router ended
+at 0 as that build did. The worst paths at sign-off's parasitics are again
+the clone enables of the context array's clock gates
+(``u_pipe/ctx_wr_service[0]`` to ``u_context/g_service[51].u_gate/u_icg_clone16``,
+-55.45 ps; excerpt ``runs/excerpts/sve_port_mended_eco_signoff.txt``).
+
+A weakness of the flow's ECO report, seen and not yet explained: after the
+swaps, both the repair after routing and the ECO stage read a worst setup
+slack (``worst_slack -max``) far below any path that ``report_checks``
+prints in the same session: -1,334.0 ps against the final stage's -24 ps,
+and -994.8 ps (TNS -12,370.1 ps) where the five worst paths of the same
+report run from -55.45 to -26.02 ps. The figures of this record that come
+from those two "out" lines are left out for setup; the whole sign-off run
+below gives the design's setup slack.
+
+Clock gate pins: a probe script of this session (not committed) read the
+final database and counted the routed V1 cuts of clock nets inside the
+1,349 clock gates: 0 (1,479 V2 cuts), where the sixth build's router had
+put V1 cuts on the CLK pins' M1 (design review L22).
+
+Layout picture: ``runs/pictures/sve_port_mended_6_final.png``.
+
+The partition's whole sign-off run (``signoff run signoff/sve_port.toml -j
+6 --record``) began at 01:16 and the top's build from RTL on these views
+(``make top-bumps TOP_VIEWS=``, 8 threads, the partition's chain left out so
+that it cannot rewrite the partition's files under the sign-off run) at
+01:18; neither had ended when this record was written. A first start of
+``make top-bumps`` with the partition's chain in it (01:17) had the flow
+merge the partition's GDS again (``6_final.gds`` rewritten at 01:17:45, the
+same size, 121,470,840 bytes) because the ECO stage leaves the database
+newer than the GDS; it was stopped within a minute. The sign-off run was
+then in its first checks; whether any of them read the GDS in that minute
+was not checked.

@@ -615,3 +615,14 @@ Overflow and DRC counts come from global and detailed routing.
      - drc: the partition's marker in partition 5; routing 0
      - see record
      - 2026-12-28-whole-runs
+   * - Partition on the mended RTL, full global routes after the repairs
+     - sve_port
+     - e9de6be
+     - routed, ECO stage against sign-off's parasitics
+     - -55.5 ps
+     - 673.1 ps
+     - -18.0 ps
+     - 0
+     - router 0 after 23 passes
+     - 11,797 um2
+     - 2026-12-29-port-mended-rtl

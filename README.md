@@ -29,10 +29,17 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   "Two RTL defects: the colour rule and a core reset at the ring
   crossing"). The bench, coverage and mutant checks pass at both levels on
   the mended RTL, 30 of 30 and 20 of 20 mutants caught at each.
-- Both levels must be built again from the mended RTL. The partition's
-  rebuild is recorded in "sve_port, rebuilt on the mended RTL", with the
-  clock gates' CLK pins reached on their M2 shapes (design review L22). The
-  top has not been built on the mended RTL yet.
+- Both levels are being built again from the mended RTL. The partition
+  is routed and its views written (run record "sve_port, rebuilt on the
+  mended RTL"): the global-route stage now routes every net again after
+  each of its repairs, since the flow's incremental routing after the
+  timing repair did not end, and the global router's adjustments on M4
+  and M5 were lowered where the full routes overflowed; detailed routing
+  ended at 0 violations; the ECO stage against sign-off's parasitics reads
+  setup -55.5 ps and hold -18.0 ps, with 431 slew violations. The router
+  put no V1 cut of a clock net inside any of the 1,349 clock gates (design
+  review L22). Its whole sign-off run and the top's build from RTL on its
+  views had not ended when this was written.
 - The layout figures in the table below, and the pending list, come from
   the builds on the RTL before the mend (the partition's sixth build and
   the tenth top), each with the run and commit that it names. Those builds
