@@ -518,5 +518,6 @@ Findings from layout
        the final database counted 0 router V1 cuts of clock nets inside its
        1,349 clock gates.
      - Run records "Whole sign-off runs of the current builds" and
-       "sve_port, rebuilt on the mended RTL". Open until a whole sign-off
-       run of a build with the copy passes drc
+       "sve_port, rebuilt on the mended RTL": the whole sign-off run of the
+       partition built with the copy passes drc (3 of 3). Closed for the
+       partition; the top on this partition has not been through drc yet

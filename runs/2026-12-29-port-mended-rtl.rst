@@ -206,3 +206,42 @@ same size, 121,470,840 bytes) because the ECO stage leaves the database
 newer than the GDS; it was stopped within a minute. The sign-off run was
 then in its first checks; whether any of them read the GDS in that minute
 was not checked.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/sve_port.toml -j 6 --record``, every check, on this
+build, 01:16 to 01:47 (``runs/signoff.csv`` written by it):
+
+``SIGNOFF FAIL sve_port (not signed off): 23 passed; failed: slack, clocks,
+goals; open: ir, electrical; not applicable: frozen, antenna, rebuilt,
+levels, faults, record``
+
+- drc passes (3 of 3), with routing (0 violations) and lvs: the first whole
+  run of a partition build with the flow's clock gate abstracts, and the
+  first without a V1.S.2 marker since the fifth build (design review L22).
+- Failed, now on the pending list: setup -55.5 ps at SS on 46 of 30,109
+  endpoints (the clone enables, ``u_pipe/ctx_wr_service[0]`` to
+  ``u_context/g_service[51].u_gate/u_icg_clone16/ENA``); hold -10.3 ps at
+  FF on 13 scan links (``u_context/g_service[30].prev_ftd_q[5]`` to
+  ``u_pipe/c_ftd[28]/SI``); register clock pin slew 87.6 ps at TT on 4 of
+  14,051 pins (a gate's group net of 8 registers, 38.8 um of
+  half-perimeter, routed over 109.6 um); die area 21,903 um2 against
+  21,842 (the floorplan generator's core height snapped one row pair above
+  what the goal allows).
+- Open, as the pending list has them: 431 slew pins over at SS (179 at TT,
+  159 at FF; worst 382.6 ps at a clone enable); VDD drop 0.473% and VSS
+  0.424%.
+- Passed besides: lock, design, bench (15), coverage, mutants, gatesim
+  (24), size, equiv, rtl, structure, crossings, placement, macros, grid,
+  power (76.1 mW), corners, parasitics, sdc, constrained, exceptions.
+- Figures: 51,194 cells out of synthesis, cell area 11,797 um2, wire
+  643.8 mm.
+
+Against the build with the layer adjustments before the mend, this build
+is worse in setup (-55.5 against -2.4 ps), slew (431 against 152 pins) and
+the drops, and it adds the clock pin and die area misses; it is the first
+to pass drc. The full global routes after each repair, with lower
+adjustments on M4 and M5, are the main difference in the routes; the
+clone enables' nets, which the slew and setup misses share, are where the
+next build must start.

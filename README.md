@@ -34,16 +34,18 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   mended RTL"): the global-route stage now routes every net again after
   each of its repairs, since the flow's incremental routing after the
   timing repair did not end, and the global router's adjustments on M4
-  and M5 were lowered where the full routes overflowed; detailed routing
-  ended at 0 violations; the ECO stage against sign-off's parasitics reads
-  setup -55.5 ps and hold -18.0 ps, with 431 slew violations. The router
-  put no V1 cut of a clock net inside any of the 1,349 clock gates (design
-  review L22). Its whole sign-off run and the top's build from RTL on its
-  views had not ended when this was written.
-- The layout figures in the table below, and the pending list, come from
-  the builds on the RTL before the mend (the partition's sixth build and
-  the tenth top), each with the run and commit that it names. Those builds
-  are not in the build folder any more.
+  and M5 were lowered where the full routes overflowed. Its whole sign-off
+  run ends `SIGNOFF FAIL`: drc, routing and lvs pass (design review L22 is
+  closed for the partition), but setup misses by 55.5 ps, hold by 10.3 ps
+  on 13 scan links, 4 register clock pins are over the slew limit, and the
+  die is 21,903 um2 against 21,842; 431 slew pins and the VDD and VSS
+  drops are open. The top's build from RTL on these views had not ended
+  when this was written.
+- The layout figures in the table below come from the builds on the RTL
+  before the mend (the partition's sixth build and the tenth top), each
+  with the run and commit that it names; those builds are not in the
+  build folder any more. The pending list's partition rows give the
+  build from the mended RTL.
 - Release 1.0 is not made.
 
 The figures come from the runs recorded in [runs/](runs/index.rst), each on
