@@ -199,7 +199,8 @@ The partition's whole sign-off run (``signoff run signoff/sve_port.toml -j
 6 --record``) began at 01:16 and the top's build from RTL on these views
 (``make top-bumps TOP_VIEWS=``, 8 threads, the partition's chain left out so
 that it cannot rewrite the partition's files under the sign-off run) at
-01:18; neither had ended when this record was written. A first start of
+01:18 (the sign-off run's result is below; the top's build had not ended
+when this record was written). A first start of
 ``make top-bumps`` with the partition's chain in it (01:17) had the flow
 merge the partition's GDS again (``6_final.gds`` rewritten at 01:17:45, the
 same size, 121,470,840 bytes) because the ECO stage leaves the database
