@@ -373,12 +373,13 @@ or less and the host's stalls short of the rest.
 Floorplan
 ---------
 
-The partition is a rectangle whose core holds the synthesized cell area and
-the eight macros at 53% utilization, with the planned aspect of 145 to 85
-(height to width). The floorplan generator (flow/floorplan.py) derives the
-size from the synthesized netlist each time it runs. At ``SERVICES`` = 64 the
-synthesis gives about 8,800 um2 of cells and 2,408 um2 of macros, so the
-die is about 114 by 192 um.
+The partition's outline is fixed at RTL freeze: 113.616 by 192.240 um
+(21,842 um2), whose core of 111.456 by 190.080 um the synthesized cells
+(about 8,800 um2 at ``SERVICES`` = 64) and the eight macros (2,408 um2)
+filled to 53%, with the planned aspect of about 145 to 85 (height to
+width). The floorplan generator (flow/floorplan.py) lays out that outline
+and fails if the synthesized netlist would start above 55% in it. The top's
+outline, 1,005.264 by 225.180 um, is fixed the same way.
 
 The macros stand in two columns along the west and east edges with their pins
 facing the logic, so the west column is mirrored. From south to north they

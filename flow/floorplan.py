@@ -19,8 +19,14 @@ M4_PITCH = 0.048
 PIN_SIZE = {"M5": (0.024, 0.168), "M6": (0.168, 0.032)}
 
 # Partition
-PORT_UTILIZATION = 0.53
-PORT_ASPECT = 145.0 / 85.0
+# The outline is fixed at RTL freeze: 113.616 x 192.240 um, 21,842 um2, which
+# the synthesized area filled to 53% at the freeze. The generator once sized
+# the core from the synthesized area at 53% and snapped its height up a row
+# pair, to 192.780 um, over the outline's area (run record "sve_port, rebuilt
+# on the mended RTL"); it now lays out the fixed outline and fails if the
+# synthesized area would start above PORT_MAX_UTILIZATION in it.
+PORT_DIE = (113.616, 192.240)
+PORT_MAX_UTILIZATION = 0.55
 PORT_MARGIN = 1.08
 MACRO_HALO = 1.0
 HOLD_ROOM = 5.0
@@ -61,8 +67,10 @@ TOP_NORTH_STRIP = 20.0
 TOP_WEST_COLUMN = 10.0
 TOP_EAST_STRIP = 4.0
 TOP_MARGIN = 2.16
-# The outline is locked, so the width that the row leaves goes to the east strip
+# The outline is fixed at RTL freeze, so the width that the row leaves goes
+# to the east strip and the height above the north strip to the north strip
 TOP_DIE_WIDTH = 1005.264
+TOP_DIE_HEIGHT = 225.180
 
 
 def say(text):
@@ -194,24 +202,24 @@ def port_floorplan(design, out):
     macro_area = sum(design.um(m.getMaster().getWidth()) * design.um(m.getMaster().getHeight()) for m in macros)
     say(f"{len(macros)} macros, {macro_area:.1f} um2; standard cells {cells:.1f} um2")
 
-    # Size the core from the synthesized area
-    core_area = (cells + macro_area) / PORT_UTILIZATION
-    core_width = math.sqrt(core_area / PORT_ASPECT)
-    core_height = core_area / core_width
+    # Lay out the fixed outline
+    die_width, die_height = PORT_DIE
+    core = (PORT_MARGIN, PORT_MARGIN, die_width - PORT_MARGIN, die_height - PORT_MARGIN)
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
+    for value, step, what in ((die_width, 0.432, "width"), (die_height, 2 * ROW_HEIGHT, "height")):
+        if abs(snap(value, step) - value) > MANUFACTURING_GRID / 2:
+            fail(f"the die {what} of {value:.3f} um is off its grid of {step:.3f} um")
 
     # Make room for the taller of the two macro columns
     column_height = {side: sum(design.um(roles[role].getMaster().getHeight()) for role in column)
                      for side, column in (("west", WEST_COLUMN), ("east", EAST_COLUMN))}
     needed = max(column_height.values()) + 3 * (2 * MACRO_HALO + 2 * ROW_HEIGHT)
     if core_height < needed:
-        say(f"core height {core_height:.2f} um raised to {needed:.2f} um for the macro columns")
-        core_height = needed
-        core_width = core_area / core_height
-    die_width = snap(core_width + 2 * PORT_MARGIN, 0.432, "up")
-    die_height = snap(core_height + 2 * PORT_MARGIN, 2 * ROW_HEIGHT, "up")
-    core = (PORT_MARGIN, PORT_MARGIN, die_width - PORT_MARGIN, die_height - PORT_MARGIN)
-    core_width = core[2] - core[0]
-    core_height = core[3] - core[1]
+        fail(f"the macro columns need a core {needed:.2f} um high, the outline gives {core_height:.2f} um")
+    utilization = (cells + macro_area) / (core_width * core_height)
+    if utilization > PORT_MAX_UTILIZATION:
+        fail(f"the synthesized area would start at {utilization:.1%} of the core, over {PORT_MAX_UTILIZATION:.0%}")
     say(f"die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
     say(f"starting utilization {(cells + macro_area) / (core_width * core_height):.1%}")
 
@@ -304,13 +312,16 @@ def top_floorplan(design, out):
     east_strip = die_width - TOP_MARGIN - row_end
     if east_strip < TOP_EAST_STRIP:
         fail(f"the row ends {TOP_EAST_STRIP - east_strip:.3f} um too far east for the locked die width of {die_width:.3f} um")
-    die_height = snap(row_y + height + TOP_NORTH_STRIP + TOP_MARGIN, 2 * ROW_HEIGHT, "up")
+    die_height = TOP_DIE_HEIGHT
+    north_strip = die_height - TOP_MARGIN - row_y - height
+    if north_strip < TOP_NORTH_STRIP:
+        fail(f"the row ends {TOP_NORTH_STRIP - north_strip:.3f} um too far north for the locked die height of {die_height:.3f} um")
     core = (TOP_MARGIN, TOP_MARGIN, die_width - TOP_MARGIN, die_height - TOP_MARGIN)
     placements = [(inst.getName(), f"port {number}", round(row_x + number * pitch_x, 3), row_y, "R0")
                   for number, inst in partitions]
     free = (core[2] - core[0]) * (core[3] - core[1]) - TOP_PORTS * width * height
     say(f"die {die_width:.3f} x {die_height:.3f} um; partitions {width:.3f} x {height:.3f} um at a pitch of {pitch_x:.3f} um")
-    say(f"west column {row_x - core[0]:.3f} um, east strip {east_strip:.3f} um")
+    say(f"west column {row_x - core[0]:.3f} um, east strip {east_strip:.3f} um, north strip {north_strip:.3f} um")
     say(f"top cells {cells:.1f} um2 in {free:.1f} um2 outside the partitions ({cells / free:.1%})")
 
     # Descriptor pins beneath their partitions
