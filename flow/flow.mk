@@ -35,7 +35,7 @@ generate = $(call fresh,$(FLOW_BUILD)/$(1)/floorplan/floorplan.mk,$(call results
 picture = $(call fresh,$(FLOW_BUILD)/$(1)_$(2).png,$(call results,$(1))/$(2).odb) \
 	openroad -python -exit flow/scripts/save_picture.py $(call results,$(1))/$(2).odb $(FLOW_BUILD)/$(1)_$(2).png
 
-.PHONY: tech port-synth port-floorplan port-place port-cts port-route port-final port-eco-signoff port-views port-views-placed port-check port-check-fails
+.PHONY: tech port-synth port-floorplan port-place port-cts port-route port-final port-eco-signoff port-eco-hold port-views port-views-placed port-check port-check-fails
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-bumps top-check top-check-fails
 
 # Technology
@@ -102,6 +102,22 @@ port_eco_route = signoff run signoff/sve_port.toml --only parasitics -j 3 --out 
 		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/route/parasitics && \
 	$(call orfs,sve_port) do-6_report do-gds &&
 
+# - with PORT_ECO_HOLD=1, after the swaps, hold buffers alone against
+#   sign-off's parasitics of the swapped database
+#   (flow/scripts/port_hold_eco.tcl, through eco_route_stage.tcl), their
+#   nets routed again with every other wire kept (SVE_ECO_UNROUTE=changed),
+#   then the final files again. Routed with every other wire held instead,
+#   the same edit's 127 nets on the build from the mended RTL were still
+#   at 365 violations after 11 passes of about nine minutes each (run record
+#   "sve_port, the outline fixed at RTL freeze").
+PORT_ECO_HOLD ?= 0
+
+port_eco_hold = signoff run signoff/sve_port.toml --only parasitics -j 3 --out $(PORT_ECO_OUT)/hold && \
+	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_route_stage.tcl RUN_LOG_NAME_STEM=eco_hold \
+		NUM_CORES=$(ECO_THREADS) SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/hold/parasitics SVE_ECO_UNROUTE=changed \
+		SVE_ECO_EDIT_TCL=flow/scripts/port_hold_eco.tcl && \
+	$(call orfs,sve_port) do-6_report do-gds
+
 port-eco-signoff: port-final
 	$(call fresh,$(PORT_ECO_DONE),$(call results,sve_port)/5_route.odb) { \
 	$(if $(filter 1,$(PORT_ECO_ROUTE)),$(port_eco_route)) \
@@ -109,14 +125,22 @@ port-eco-signoff: port-final
 	$(call orfs,sve_port) run RUN_SCRIPT=flow/scripts/eco_signoff_stage.tcl RUN_LOG_NAME_STEM=eco_signoff \
 		SVE_ECO_SPEF_DIR=$(PORT_ECO_OUT)/swap/parasitics && \
 	$(call orfs,sve_port) do-6_report do-gds && \
-	$(call picture,sve_port,6_final) && \
+	{ $(call picture,sve_port,6_final); } && \
 	touch $(PORT_ECO_DONE); }
+
+PORT_ECO_HOLD_DONE = $(call results,sve_port)/eco_hold.done
+
+port-eco-hold: port-eco-signoff
+	$(call fresh,$(PORT_ECO_HOLD_DONE),$(call results,sve_port)/5_route.odb) { \
+	$(port_eco_hold) && \
+	{ $(call picture,sve_port,6_final); } && \
+	touch $(PORT_ECO_HOLD_DONE); }
 
 # Write the timing views one corner a session, or the fast view takes the
 # slow corner's clock-to-output
 views = $(call orfs,$(1)) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(2) CORNERS=$(2)
 
-port-views: port-eco-signoff
+port-views: $(if $(filter 1,$(PORT_ECO_HOLD)),port-eco-hold,port-eco-signoff)
 	$(call fresh,$(call results,sve_port)/sve_port_TC.lib,$(call results,sve_port)/6_final.odb) { \
 	$(call views,sve_port,WC) && $(call views,sve_port,BC) && $(call views,sve_port,TC); }
 
@@ -214,7 +238,7 @@ top-eco: top-final
 	$(call orfs,sve_top) run RUN_SCRIPT=flow/scripts/top_south_swaps.tcl RUN_LOG_NAME_STEM=south_swaps \
 		SVE_ECO_SPEF_DIR=$(TOP_ECO_OUT)/swap/parasitics && \
 	$(call orfs,sve_top) do-6_report do-gds && \
-	$(call picture,sve_top,6_final) && \
+	{ $(call picture,sve_top,6_final); } && \
 	touch $(TOP_ECO_DONE); }
 
 # Write the supply bumps' feed points for sign-off from the routed top

@@ -205,20 +205,61 @@ if {$unroute_mode eq "all"} {
   utl::info FLW 975 "eco_route_stage: wires taken off [sve_eco_unroute $all_nets] more nets"
   detailed_route {*}$drt_args
 } elseif {$unroute_mode eq "changed"} {
+  # The router's error carries only its code (DRT-1231), so the pin is read
+  # from the stage's own log: on the build with the outline fixed at RTL
+  # freeze the hold ECO's routing stopped on a context register's D pin with
+  # "detailed routing stopped: DRT-1231", and no retry was made. Kept wires
+  # of the neighbouring cells' nets can block a pin as well as its own, so
+  # the wires of every net of each cell within SVE_ECO_ACCESS_CLEARANCE um
+  # of the pin's cell come off before routing again.
   set retries [expr {[info exists ::env(SVE_ECO_ACCESS_RETRIES)] ? $::env(SVE_ECO_ACCESS_RETRIES) : 3}]
+  set clearance [expr {int(([info exists ::env(SVE_ECO_ACCESS_CLEARANCE)] ? $::env(SVE_ECO_ACCESS_CLEARANCE) : 1.0) * [$block getDbUnitsPerMicron])}]
+  set log ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  }
   set attempt 0
   while {[catch {detailed_route {*}$drt_args} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || $attempt >= $retries} {
+    set pin ""
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin] && $log ne "" && [file exists $log]} {
+      set handle [open $log]
+      foreach line [split [read $handle] \n] {
+        regexp {Pin (\S+) does not have access point} $line -> pin
+      }
+      close $handle
+    }
+    if {$pin eq "" || $attempt >= $retries} {
       utl::error FLW 976 "eco_route_stage: detailed routing stopped: $message"
     }
     incr attempt
-    set pin [string map {\\ {}} $pin]
+    # The database keeps the router's backslashes before brackets in some
+    # names and not in others
     set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       utl::error FLW 977 "eco_route_stage: no net found on $pin, where routing stopped: $message"
     }
-    set net [$iterm getNet]
-    utl::info FLW 979 "eco_route_stage: $pin has no access point; wires of [$net getName] taken off ([sve_eco_unroute [list $net]]), routing again (attempt $attempt)"
+    set box [[$iterm getInst] getBBox]
+    set x1 [expr {[$box xMin] - $clearance}]
+    set y1 [expr {[$box yMin] - $clearance}]
+    set x2 [expr {[$box xMax] + $clearance}]
+    set y2 [expr {[$box yMax] + $clearance}]
+    set around [dict create]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} {
+        continue
+      }
+      foreach other_iterm [$inst getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set around [$net getName] $net
+        }
+      }
+    }
+    utl::info FLW 979 "eco_route_stage: $pin has no access point; wires of [sve_eco_unroute [dict values $around]] of the [dict size $around] nets around its cell taken off, routing again (attempt $attempt)"
   }
 } elseif {$unroute_mode eq "held"} {
   # Route the changed nets alone, every other wire held (run record

@@ -58,6 +58,12 @@ if {[info exists ::env(SVE_LEAF_REACH)]} {
   source [file join [file dirname [info script]] leaf_reach.tcl]
 }
 
+# The context array's address and write-enable registers on the gates' tree
+# (flow/scripts/early_launch.tcl), where SVE_EARLY_LAUNCH names them
+if {[info exists ::env(SVE_EARLY_LAUNCH)] && $::env(SVE_EARLY_LAUNCH) ne ""} {
+  source [file join [file dirname [info script]] early_launch.tcl]
+}
+
 # Hang the macros on the register tree and chain the scan flops leaf by leaf
 # Only the partition takes its macros off the tree. The top's tree balances
 # the partitions by the insertion delay of their views.

@@ -112,6 +112,15 @@ export SVE_GATE_MASTER = ICGx8DC_ASAP7_75t_L
 export SVE_GATE_GROUP = 16
 export SVE_GATE_SPAN = 30
 export SVE_GATE_HALF_PERIMETER = 40
+# At 30 um the tree stage made 629 more clones, and the first global route
+# overflowed by 163 (run record "sve_port, the outline fixed at RTL freeze").
+
+# SVE_EARLY_LAUNCH (flow/scripts/early_launch.tcl), which clocks the pipe's
+# context write address and enable registers from the gates' tree, is left
+# unset: as a trial it met setup in the flow's session on sign-off's
+# parasitics and lost 17 ps of hold (same record). The trial's setting was
+#   u_pipe/ctx_wr_service* u_pipe/ctx_wr_metered* u_pipe/d_sweep*
+#   u_pipe/ctx_a_service* u_pipe/ctx_b_service*
 
 # Build the tree without non-default rules
 # With the tree's double-spacing rules, global routing after pin access did
