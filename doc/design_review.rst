@@ -521,3 +521,34 @@ Findings from layout
        "sve_port, rebuilt on the mended RTL": the whole sign-off run of the
        partition built with the copy passes drc (3 of 3). Closed for the
        partition; the top on this partition has not been through drc yet
+       (run record "sve_port, the outline fixed at RTL freeze": the build
+       with the fixed outline passes drc, 3 of 3, as well)
+   * - L23
+     - The floorplan generator sized the partition's core from the
+       synthesized area at 53% and snapped its height up a row pair: the
+       build from the mended RTL came out 113.616 x 192.780 um, 21,903 um2
+       against the die-area goal of 21,842, and the top grew to
+       225.720 um with it.
+     - The generator lays out the outlines fixed at RTL freeze (113.616 x
+       192.240 um and 1,005.264 x 225.180 um) and fails if the synthesized
+       area would start above 55% or the partition row leaves less than the
+       20 um north strip; on the top synthesized on the old partition it
+       fails (0216d1e).
+     - Run record "sve_port, the outline fixed at RTL freeze": the
+       partition's whole run reads die_area_um2 21,842 and its goal holds.
+       Closed for the partition; the top's die on the new generator has not
+       been through sign-off yet
+   * - L24
+     - The flow's estimate of the clock tree before routing puts the gates'
+       tree and the register tree together; after routing the register
+       tree is slower: on the first build from the mended RTL the gates were
+       clocked about 135 ps at SS before the pipe's registers and the gated
+       registers about 83 ps at FF before the free ones, and on the build
+       with the fixed outline hold at the descriptor inputs missed by
+       24.3 ps at FF after the global-route stage had met its 10 ps margin.
+     - Open. Trial C (the write address and enable registers on the gates'
+       tree) met setup in the flow's session on sign-off's parasitics and
+       lost 17 ps of hold; a hold ECO against sign-off's parasitics
+       (``PORT_ECO_HOLD=1``) is being tried.
+     - Run record "sve_port, the outline fixed at RTL freeze"; pending rows
+       sve_port:slack:setup and sve_port:slack:hold

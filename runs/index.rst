@@ -626,3 +626,47 @@ Overflow and DRC counts come from global and detailed routing.
      - router 0 after 23 passes
      - 11,797 um2
      - 2026-12-29-port-mended-rtl
+   * - Partition with the outline fixed at RTL freeze, whole sign-off run
+     - sve_port
+     - 0216d1e
+     - routed, signoff run (whole)
+     - -18.9 ps
+     - 18.9 ps
+     - -24.3 ps (FF)
+     - 0
+     - drc 3 of 3; router 0 after 17 passes
+     - 11,689 um2
+     - 2026-12-30-port-fixed-outline
+   * - Trial B: setup margin 50 ps, clock groups split above 30 um
+     - sve_port
+     - scratch settings on 0216d1e
+     - global route
+     - +27 ps after the tree
+     - 0 after the tree
+     - +9 ps after the tree
+     - 163
+     - not run
+     - 12,039 um2 after the tree
+     - 2026-12-30-port-fixed-outline
+   * - Trial C: write address and enable registers on the gates' tree
+     - sve_port
+     - scratch settings on 0216d1e
+     - routed, ECO stage against sign-off's parasitics
+     - +7.0 ps
+     - not read
+     - -41.9 ps
+     - 0
+     - router 0 after 15 passes
+     - 11,687 um2
+     - 2026-12-30-port-fixed-outline
+   * - Top on the partition with the fixed outline
+     - sve_top
+     - 0216d1e
+     - routed (flow's report); ECO stage stopped
+     - -39 ps
+     - 55 ps
+     - -41 ps
+     - 0
+     - router 0 after 41 passes
+     - 7,916 um2
+     - 2026-12-30-port-fixed-outline

@@ -29,23 +29,26 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   "Two RTL defects: the colour rule and a core reset at the ring
   crossing"). The bench, coverage and mutant checks pass at both levels on
   the mended RTL, 30 of 30 and 20 of 20 mutants caught at each.
-- Both levels are being built again from the mended RTL. The partition
-  is routed and its views written (run record "sve_port, rebuilt on the
-  mended RTL"): the global-route stage now routes every net again after
-  each of its repairs, since the flow's incremental routing after the
-  timing repair did not end, and the global router's adjustments on M4
-  and M5 were lowered where the full routes overflowed. Its whole sign-off
-  run ends `SIGNOFF FAIL`: drc, routing and lvs pass (design review L22 is
-  closed for the partition), but setup misses by 55.5 ps, hold by 10.3 ps
-  on 13 scan links, 4 register clock pins are over the slew limit, and the
-  die is 21,903 um2 against 21,842; 431 slew pins and the VDD and VSS
-  drops are open. The top's build from RTL on these views had not ended
-  when this was written.
-- The layout figures in the table below come from the builds on the RTL
-  before the mend (the partition's sixth build and the tenth top), each
-  with the run and commit that it names; those builds are not in the
-  build folder any more. The pending list's partition rows give the
-  build from the mended RTL.
+- Both levels are being built again from the mended RTL. The floorplan
+  generator now lays out the outlines fixed at RTL freeze (the partition
+  had come out one row pair too high, 21,903 um2 against the goal of
+  21,842), and the partition was built again from synthesis on it (run
+  record "sve_port, the outline fixed at RTL freeze"). Its whole sign-off
+  run ends `SIGNOFF FAIL`, with only the stale die-area pending row
+  failing (now removed): the die is 21,842 um2, and drc, routing, lvs,
+  bench, coverage, mutants, gatesim and equiv pass. Open on the pending
+  list: setup -18.9 ps on one clone enable, hold -24.3 ps at FF on 190
+  descriptor inputs, 258 slew pins, 3 register clock pins at up to
+  61.7 ps, and the VDD and VSS drops (0.488% and 0.530%). A hold ECO
+  against sign-off's parasitics (`PORT_ECO_HOLD=1`, off in the committed
+  settings) was still being tried at landing. The top was built on this
+  partition's views and routed clean (0 violations after 41 passes); its
+  ECO stage stopped when the held routing's session was killed out of
+  memory, so the top has no sign-off run on the mended RTL yet.
+- The partition's layout figures in the table below come from the build
+  with the fixed outline; the top's still come from the tenth top on the
+  RTL before the mend, each with the run and commit that it names, a
+  build that is not in the build folder any more.
 - Release 1.0 is not made.
 
 The figures come from the runs recorded in [runs/](runs/index.rst), each on
@@ -56,30 +59,30 @@ design review (Findings from layout).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Descriptor rate per port, one service, without read-backs of that service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
-| Partition setup at SS, routed, derated | 0 | -34.2 ps on 4 endpoints in the sixth build; +15.3 ps in the fifth; -2.38 ps on 2 endpoints with the layer adjustments | partition's sixth build, sign-off checks without drc, 9352796; fifth build's sign-off run; build with the layer adjustments, sign-off checks without drc, cc54465 |
-| Partition hold, every mode and corner | 0 | +0.05 ps (+4.8 ps in the fifth build; -0.42 ps on one scan link with the layer adjustments) | the same runs |
-| Partition slew at SS | at most 90 ps | 184 pins over, worst 476 ps (228 in the fifth build, 1,071 in the fourth; 152 with the layer adjustments) | the same runs |
-| Partition IR drop | at most 0.4% | 0.444% (VDD), 0.40% (VSS) (0.39% and 0.42% in the fifth build; 0.447% and 0.406% with the layer adjustments) | the same runs |
-| Partition clock pin slew at TT | at most 60 ps | pass (103.0 ps on 63 pins in the fifth build) | the same runs |
-| Partition equivalence and RTL comparison | every register equal | 14,051 of 14,051 registers, all macro inputs | the same run |
+| Partition setup at SS, routed, derated | 0 | -18.9 ps on 1 endpoint (-55.5 ps on 46 on the first build from the mended RTL; +15.3 ps in the fifth build before the mend) | partition with the outline fixed at RTL freeze, whole run, 0216d1e (run record "sve_port, the outline fixed at RTL freeze") |
+| Partition hold, every mode and corner | 0 | -24.3 ps at FF on 190 descriptor inputs, -10.5 ps at TT on 35 (+0.05 ps in the sixth build before the mend) | the same run |
+| Partition slew at SS | at most 90 ps | 258 pins over, worst 315.8 ps (431 on the first build from the mended RTL; 152 with the layer adjustments before the mend) | the same run |
+| Partition IR drop | at most 0.4% | 0.488% (VDD), 0.530% (VSS) (0.399% and 0.379% at best, on the sixth build routed again before the mend) | the same run |
+| Partition clock pin slew at TT | at most 60 ps | 61.7 ps, 3 pins over (pass in the sixth build before the mend) | the same run |
+| Partition equivalence and RTL comparison | every register equal | pass (equiv 6 of 6, rtl 6 of 6) | the same run |
 | Partition gate-level bench | every run passes | 24 of 24 | the same run |
-| Partition power (workload) | reported | 75.65 mW (73.21 mW in the fifth build) | the same runs |
-| Partition global routing overflow | none | 0, at 39.7% use | fifth build |
-| Partition detailed routing and DRC | no violation | 0 after 10 passes; sign-off: 0 routing violations, 0 DRC markers, LVS clean | fifth build and its sign-off run |
+| Partition power (workload) | reported | 76.2 mW | the same run |
+| Partition global routing overflow | none | 0 at every full route of the global-route stage, 42.9% use at the last | the same build |
+| Partition detailed routing and DRC | no violation | 0 after 17 passes; sign-off: routing 0, drc 3 of 3, LVS clean | the same build and run |
 | Top setup, routed, derated, every corner and mode | 0 | +0.51 ps at SS (`desc_data[782]` into port 6's south row); -33.7 ps on 1,017 endpoints in the tenth build before the south window ECO | top's current build, sign-off checks without drc (`top23b`), 1e31b28; tenth build, b97997e |
 | Top hold, every mode and corner | 0 | +0.011 ps at SS, +2.88 ps at FF (south inputs); -29.7 ps at FF on 334 endpoints before the ECO | the same runs |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 27.1 ps at SS, 35.8 ps at TT | top's current build (`top23b`), 1e31b28 |
 | Top IR drop | at most 1.6% | 0.949% (VDD), 0.997% (VSS), with each partition drawing 75.65 mW | the same run |
 | Top slew at SS | at most 90 ps | 0 pins over, worst 89.0 ps (7 `rpt_data` ports over before the ECO) | the same run |
 | Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 23 passes, 548.5 mm; after the ECO's held routing, 0 routing violations at sign-off | tenth build, b97997e; current build (`top23b`), 1e31b28 |
-| Partition starting utilization | 53% | 52.8% (65.0% after the tree, hold buffers and repair) | `port-floorplan`; rebuild |
+| Partition starting utilization | 53% | 53.0% in the fixed outline, 21,842 um2 (65.8% after the tree, hold buffers and repair) | `port-floorplan`, the same build |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
 | Partition cells (estimate) | 102,000 planned, at most 153,000 (sign-off's count, buffers and ties aside) | 47,408 at 64 services (51,186 cells out of synthesis) | sign-off's size check, partition's runs; rebuild, ffba233 |
 | Top cells (estimate) | 42,000 planned, at most 63,000 | 19,871 (20,870 out of synthesis) | sign-off's size check (`top23b`); `top-synth`, b97997e |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20), one more in each draw proved equivalent by sign-off | `signoff run --only lock,design,bench,coverage,mutants` on the mended RTL, 175ef77 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | the same run at the top, 175ef77 |
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.2% of lines (994 of 1,002) and 99.3% of branches (409 of 412) | the same runs, 175ef77 |
-| Sign-off of the partition | SIGNOFF PASS | sixth build's whole run: FAIL with 24 checks passing; drc failed on one V1.S.2 marker at a clock gate's pin (design review L22); setup, slew and the VDD drop open (fifth build's whole run: FAIL with 25 passing) | `signoff run signoff/sve_port.toml`, sixth build, df9ef26 (run record "Whole sign-off runs of the current builds") |
+| Sign-off of the partition | SIGNOFF PASS | FAIL with 23 checks passing; failed: goals, only on the stale die-area pending row (removed); open: slack, electrical, clocks, ir | partition with the outline fixed at RTL freeze, whole run, 0216d1e (run record "sve_port, the outline fixed at RTL freeze") |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
@@ -89,36 +92,40 @@ design review (Findings from layout).
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
-partition's equivalence, RTL comparison, gate-level bench, power and clock
-pin slew; the top's setup, hold, slew, IR drop, routing and clocks on its
-current build (its whole run); the floorplan and scan check at both
-levels; `signoff --early` at both levels; the scan shift simulation and the
-four-state reset simulation.
+partition's equivalence, RTL comparison, gate-level bench, power, routing,
+drc and die area on the build with the fixed outline; the floorplan and
+scan check at both levels; `signoff --early` at both levels; the scan shift
+simulation and the four-state reset simulation. The top's setup, hold,
+slew, IR drop, routing and clocks were closed on its build before the
+mend, which is no longer current.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and what
-limits it: the partition's setup, slew and VDD drop; the top's level check
-(the partition must pass first); and among the project's own checks the
-partition's clock-path slew on the root's first branches, its clock
-insertion against the plan's budget, the clock trunks that leave their
-layers, and flat timing (setup -38.1 ps at SS, hold -13.1 ps at FF on the current builds). The
-hand-off views are built by `make handoff` and are not yet committed, since
-no level is signed off. Both levels' whole runs fail drc on the same
-marker inside the partition (design review L22), which no pending row
-covers.
+limits it: the partition's setup, hold, slew, clock pin slew and VDD and
+VSS drops; the top's level check (the partition must pass first) and its
+whole sign-off run on the mended RTL, not yet made; and among the
+project's own checks the partition's clock-path slew on the root's first
+branches, its clock insertion against the plan's budget, the clock trunks
+that leave their layers, and flat timing (last measured on the builds
+before the mend: setup -38.1 ps at SS, hold -13.1 ps at FF). The hand-off
+views are built by `make handoff` and are not yet committed, since no
+level is signed off.
 
 Known weaknesses: the configuration master's stale answer after a core
 reset is no longer reached at the rated clocks, so the top's coverage
 misses its lines and a mutant drawn there would survive (run record "Two
-RTL defects: the colour rule and a core reset at the ring crossing"); on
-the builds before the mend, the detailed router drops its own V1 cut onto a clock
-gate's CLK pin beside the cell's own cut (a few in each build, design
-review L22), which sign-off's drc finds when its sample of windows holds
-one; the held router of the ECO stages does not see corner
-spacing against the held wires, so such markers are found only by
-sign-off's routing check (the marker rounds of `make top-eco` route their
-nets again); the top's current build is not the result of one `make
-top-eco`; and the partition's build is the sixth, while its committed
-settings are those of the build with the layer adjustments.
+RTL defects: the colour rule and a core reset at the ring crossing"); the
+held router of the ECO stages does not see corner spacing against the
+held wires, so such markers are found only by sign-off's routing check
+(the marker rounds of `make top-eco` route their nets again), and at the
+top its session needed more than the machine's 47 GB while other runs
+were going; the flow's estimates of the clock tree before routing do not
+show the skew that routing gives between the register tree and the gates'
+tree (about 83 ps at FF between gated and free registers on the first
+build from the mended RTL), so the global-route stage's hold and setup
+repairs work against arrivals that routing then moves (run record
+"sve_port, the outline fixed at RTL freeze"); the plan's clocking section
+says that free and gated registers are clocked together, which the
+routed builds do not bear out.
 
 ## RTL freeze
 
