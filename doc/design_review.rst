@@ -547,8 +547,8 @@ Findings from layout
        with the fixed outline hold at the descriptor inputs missed by
        24.3 ps at FF after the global-route stage had met its 10 ps margin.
      - Open. Trial C (the write address and enable registers on the gates'
-       tree) met setup in the flow's session on sign-off's parasitics and
-       lost 17 ps of hold; a hold ECO against sign-off's parasitics
+       tree, flow/scripts/early_launch.tcl) met setup at sign-off (+7.0 ps)
+       with hold at FF -22.9 ps; a hold ECO against sign-off's parasitics
        (``PORT_ECO_HOLD=1``) is being tried.
      - Run record "sve_port, the outline fixed at RTL freeze"; pending rows
        sve_port:slack:setup and sve_port:slack:hold

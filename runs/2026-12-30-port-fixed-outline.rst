@@ -201,13 +201,42 @@ hold repair after the tree put two RVT buffers (80 ps) on
 register tree's routed delay is what sets the skew between the trees, and
 the flow's estimates before routing do not show it.
 
-Trial C's settings are not committed: its hold was 17 ps worse than build
-A's in the same session, and the top was already being built on build A's
-views. early_launch.tcl stays in the tree, sourced by the tree stage's
-hook only where ``SVE_EARLY_LAUNCH`` is set; the trial's patterns are
-written in the partition's settings as a comment. A sign-off check of
-trial C's database (``signoff run --only slack,electrical,clocks,ir`` in
-its scratch copy) had not ended when this was written.
+Sign-off's own checks of trial C's swapped database (``signoff run
+signoff/sve_port.toml --only slack,electrical,clocks,ir -j 3`` in its
+scratch copy, 07:20 to about 08:00; not a whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Build A (whole run)
+     - Trial C
+   * - setup at SS, worst
+     - -18.9 ps, 1 endpoint (a clone enable)
+     - +7.0 ps, every mode and corner met (``ctx_a_service[1]`` to
+       ``b_fdv_max_read[7]``); the pending setup row then fails as stale
+   * - hold at FF
+     - -24.3 ps, 190 endpoints (the descriptor inputs)
+     - -22.9 ps, 110 endpoints (worst ``b_prev_valid_read`` to
+       ``c_prev_valid``; descriptor inputs among them)
+   * - hold at TT
+     - -10.5 ps, 35 endpoints
+     - -2.4 ps, 1 endpoint
+   * - slew pins over at SS / TT / FF
+     - 258 / 82 / 69
+     - 226 / 68 / 54
+   * - drop VDD / VSS
+     - 0.488% / 0.530%
+     - 0.501% / 0.484%, at the same two leaf buffers
+
+Against sign-off, the flow's session read trial C's hold 19 ps too low
+(-41.9 against -22.9 ps); it reads both corners with one set of derates.
+Trial C is the better partition on every timing figure that sign-off read,
+and its settings are not committed only because its whole run is not made
+and the top was already being built on build A's views; the next build
+takes ``SVE_EARLY_LAUNCH`` with the patterns above, written in the
+partition's settings as a comment. early_launch.tcl stays in the tree,
+sourced by the tree stage's hook only where ``SVE_EARLY_LAUNCH`` is set.
 
 Hold ECO
 --------

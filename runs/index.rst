@@ -651,10 +651,10 @@ Overflow and DRC counts come from global and detailed routing.
    * - Trial C: write address and enable registers on the gates' tree
      - sve_port
      - scratch settings on 0216d1e
-     - routed, ECO stage against sign-off's parasitics
+     - routed, signoff run --only slack,electrical,clocks,ir
      - +7.0 ps
-     - not read
-     - -41.9 ps
+     - 0
+     - -22.9 ps (FF)
      - 0
      - router 0 after 15 passes
      - 11,687 um2

@@ -19,9 +19,10 @@
 # drives a clock gate's CLK. The timing repair after the tree then mends
 # hold on the moved registers' paths against the propagated clocks.
 #
-# Off in the partition's settings: as trial C it met setup in the flow's
-# session on sign-off's parasitics (+7.0 ps against -18.9 ps) and lost
-# 17 ps of hold (-41.9 ps against -24.9 ps) (same record).
+# Off in the partition's settings so far: as trial C it met setup at
+# sign-off (+7.0 ps against -18.9 ps), with hold at FF -22.9 ps against
+# -24.3 ps and fewer slew pins, but it has no whole sign-off run yet (same
+# record).
 set block [ord::get_db_block]
 
 proc early_origin {net} {

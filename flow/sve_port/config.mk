@@ -117,8 +117,10 @@ export SVE_GATE_HALF_PERIMETER = 40
 
 # SVE_EARLY_LAUNCH (flow/scripts/early_launch.tcl), which clocks the pipe's
 # context write address and enable registers from the gates' tree, is left
-# unset: as a trial it met setup in the flow's session on sign-off's
-# parasitics and lost 17 ps of hold (same record). The trial's setting was
+# unset so far: as a trial it met setup at sign-off (+7.0 ps against
+# -18.9 ps) with hold at FF -22.9 ps against -24.3 ps, but its whole
+# sign-off run is not made, and the top was built on the build without it
+# (same record). The trial's setting was
 #   u_pipe/ctx_wr_service* u_pipe/ctx_wr_metered* u_pipe/d_sweep*
 #   u_pipe/ctx_a_service* u_pipe/ctx_b_service*
 

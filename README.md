@@ -39,7 +39,11 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   bench, coverage, mutants, gatesim and equiv pass. Open on the pending
   list: setup -18.9 ps on one clone enable, hold -24.3 ps at FF on 190
   descriptor inputs, 258 slew pins, 3 register clock pins at up to
-  61.7 ps, and the VDD and VSS drops (0.488% and 0.530%). A hold ECO
+  61.7 ps, and the VDD and VSS drops (0.488% and 0.530%). A trial that
+  clocks the context array's write address and enable registers from the
+  clock gates' tree met setup at sign-off (+7.0 ps; hold -22.9 ps at FF,
+  226 slew pins, by `signoff run --only slack,electrical,clocks,ir`); it
+  has no whole run yet and is left off in the committed settings. A hold ECO
   against sign-off's parasitics (`PORT_ECO_HOLD=1`, off in the committed
   settings) was still being tried at landing. The top was built on this
   partition's views and routed clean (0 violations after 41 passes); its
