@@ -228,10 +228,14 @@ scratch copy, 07:20 to about 08:00; not a whole run):
    * - drop VDD / VSS
      - 0.488% / 0.530%
      - 0.501% / 0.484%, at the same two leaf buffers
+   * - register clock pins over 60 ps at TT
+     - 3, worst 61.7 ps
+     - 4, worst 89.5 ps at ``u_context/g_service[9].fdv_max_q[1]/CLK``
 
 Against sign-off, the flow's session read trial C's hold 19 ps too low
 (-41.9 against -22.9 ps); it reads both corners with one set of derates.
-Trial C is the better partition on every timing figure that sign-off read,
+Trial C is the better partition on setup, hold and slew, and worse on
+register clock pin slew and the VDD drop,
 and its settings are not committed only because its whole run is not made
 and the top was already being built on build A's views; the next build
 takes ``SVE_EARLY_LAUNCH`` with the patterns above, written in the
@@ -260,7 +264,11 @@ resized or moved and 176 of 736 nets were routed again.
   without the backslashes that the database keeps in the name
   (``FLW-0977``); the lookup now tries the name as the router gives it
   first (a probe of the database found the pin under that spelling only).
-- Third run, started 07:39: not ended when this was written.
+- Third run, started 07:39: the router stopped on the same pin at 08:04,
+  the stage read it from its log, took the wires off 108 of the 144 nets
+  of the cells around it and routed again (``FLW-0979``, attempt 1); that
+  routing had not ended when this was written, and its result has not been
+  through sign-off.
 
 Before these, the same edit was tried on the build from the mended RTL
 with the nets routed with every other wire held (``SVE_ECO_UNROUTE=held``,
