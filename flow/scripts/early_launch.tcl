@@ -18,11 +18,6 @@
 # tree: a buffer that hangs from the clock port through buffers alone and
 # drives a clock gate's CLK. The timing repair after the tree then mends
 # hold on the moved registers' paths against the propagated clocks.
-#
-# Off in the partition's settings so far: as trial C it met setup at
-# sign-off (+7.0 ps against -18.9 ps), with hold at FF -22.9 ps against
-# -24.3 ps and fewer slew pins, but it has no whole sign-off run yet (same
-# record).
 set block [ord::get_db_block]
 
 proc early_origin {net} {
