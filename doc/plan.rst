@@ -459,7 +459,12 @@ gate and clone takes its enable through a buffer of its own at the enable's
 driver, rather than from one net through all the clones. The tree builder
 gives the free registers a tree of their own below one extra buffer at the
 root. That buffer is taken out, so that free and gated registers are clocked
-together at the same depth. The tree is built without non-default rules,
+together at the same depth. The registers that launch the gates' enables and
+the context array's read addresses (the pipe's context write address and
+enable, sweep and read address registers, 26 in all) hang instead from the
+nearest leaf of the gates' tree: after routing, the gates' tree clocks the
+gates about 135 ps at SS before the register tree clocks the pipe, and an
+enable decoded across the whole array needs that part of the cycle. The tree is built without non-default rules,
 because the double-spacing rules kept global routing from converging. The
 global router gives M5 and M6 to every clock net that clocks no register,
 and the signal layers to the nets that do (the gates' own nets and the

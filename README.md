@@ -192,3 +192,16 @@ the committed files.
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations |
 | `doc/` | The plan (specification), the interface, and the design review |
 | `runs/` | The table of runs, their records and layout pictures |
+
+## Scripts kept for earlier builds
+
+These scripts change a built database and are not run by the build or by
+CI. They are kept for the builds that needed them, and run with the flow's
+files of the commit named:
+
+| Script | What it changes | Commit |
+|---|---|---|
+| `flow/scripts/rename_enable_buffers.tcl` | Renames the clock gates' enable buffers of a database built before they were named apart from their nets, so that its Verilog netlist can be read again; no cell, pin or wire changes | 59e0442, on databases built before it |
+
+The two RTL defects mended at 6a4ce9c were carried into both levels by new
+builds from the RTL, not by an ECO, so no ECO patch of that change exists.
