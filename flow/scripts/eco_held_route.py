@@ -263,15 +263,16 @@ else:
     design.evalTclString(
         f"global_route -congestion_iterations 30 -congestion_report_file {reports}/congestion_eco_held.rpt -verbose")
     say(f"global routing done at {time.time() - start:.0f} s")
-# Six passes: what they leave is a short against a held wire, which no later
-# pass can move, and the round's release below hands its nets to the next
-# round. On the top built on the partition with the fixed outline, passes 4
-# and 5 both left 65 such shorts on M2 in the south row, and the router's
-# seventh pass (its stubborn tiles) grew from 4.8 to 33.5 GB in its first
-# 40% and was killed out of memory (run record "sve_port and sve_top, the
-# enables launched early and the hold ECO").
+# Passes 0 to 5 (the router runs up to and including -droute_end_iter):
+# what they leave is a short against a held wire, which no later pass can
+# move, and the round's release below hands its nets to the next round. On
+# two tops built on the partition with the fixed outline, passes 4 and 5
+# left the same shorts on M2 in the south row (65 on the first, 73 on the
+# second), and pass 6 (the router's stubborn tiles) was killed out of
+# memory on both, at 44.7 GB and at 24.6 GB resident (run record "sve_port
+# and sve_top, the enables launched early and the hold ECO").
 design.evalTclString(
-    f"detailed_route -output_drc {reports}/eco_held_drc.rpt -drc_report_iter_step 1 -droute_end_iter 6 -verbose 1")
+    f"detailed_route -output_drc {reports}/eco_held_drc.rpt -drc_report_iter_step 1 -droute_end_iter 5 -verbose 1")
 say(f"detailed routing done at {time.time() - start:.0f} s")
 
 unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
