@@ -546,9 +546,12 @@ Findings from layout
        registers about 83 ps at FF before the free ones, and on the build
        with the fixed outline hold at the descriptor inputs missed by
        24.3 ps at FF after the global-route stage had met its 10 ps margin.
-     - Open. Trial C (the write address and enable registers on the gates'
-       tree, flow/scripts/early_launch.tcl) met setup at sign-off (+7.0 ps)
-       with hold at FF -22.9 ps; a hold ECO against sign-off's parasitics
-       (``PORT_ECO_HOLD=1``) is being tried.
-     - Run record "sve_port, the outline fixed at RTL freeze"; pending rows
-       sve_port:slack:setup and sve_port:slack:hold
+     - Setup closed, hold open. The partition's settings put the write
+       address, enable and read address registers on the gates' tree
+       (flow/scripts/early_launch.tcl); its whole run met setup (+7.0 ps)
+       with hold at FF -22.9 ps on 110 endpoints. The hold ECO against
+       sign-off's parasitics (``PORT_ECO_HOLD=1``) has not routed to the
+       end: its routing stops on pins left without access.
+     - Run records "sve_port, the outline fixed at RTL freeze" and
+       "sve_port and sve_top, the enables launched early and the hold
+       ECO"; pending row sve_port:slack:hold

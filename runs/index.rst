@@ -670,3 +670,47 @@ Overflow and DRC counts come from global and detailed routing.
      - router 0 after 41 passes
      - 7,916 um2
      - 2026-12-30-port-fixed-outline
+   * - Partition with the enables launched early, whole sign-off run
+     - sve_port
+     - ab76e05
+     - routed, signoff run (whole), SIGNOFF OPEN
+     - +7.0 ps
+     - 0
+     - -22.9 ps (FF)
+     - 0
+     - drc passes; router 0 after 15 passes
+     - 11,687 um2
+     - 2026-12-30-early-launch-hold-eco
+   * - Partition hold ECO on that build
+     - sve_port
+     - ab76e05
+     - ECO routing, stopped (DRT-1231 after three retries)
+     - not read
+     - not read
+     - -41.9 ps in the edit's session, 235 buffers
+     - not run
+     - 76,515 after pass 1
+     - not read
+     - 2026-12-30-early-launch-hold-eco
+   * - Top on the partition with the enables launched early
+     - sve_top
+     - ab76e05
+     - routed (flow's report)
+     - -14 ps
+     - 26 ps
+     - -38 ps
+     - 0
+     - router 0 after 22 passes
+     - 7,786 um2
+     - 2026-12-30-early-launch-hold-eco
+   * - That top after its ECO stage (two marker rounds, no flavour pass)
+     - sve_top
+     - f946e56
+     - routed, signoff run --only (no drc)
+     - -12.9 ps
+     - 1.62 ns
+     - -6.9 ps (FF)
+     - 0
+     - sign-off routing: 1 corner spacing marker
+     - not read
+     - 2026-12-30-early-launch-hold-eco

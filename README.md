@@ -29,30 +29,29 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   "Two RTL defects: the colour rule and a core reset at the ring
   crossing"). The bench, coverage and mutant checks pass at both levels on
   the mended RTL, 30 of 30 and 20 of 20 mutants caught at each.
-- Both levels are being built again from the mended RTL. The floorplan
-  generator now lays out the outlines fixed at RTL freeze (the partition
-  had come out one row pair too high, 21,903 um2 against the goal of
-  21,842), and the partition was built again from synthesis on it (run
-  record "sve_port, the outline fixed at RTL freeze"). Its whole sign-off
-  run ends `SIGNOFF FAIL`, with only the stale die-area pending row
-  failing (now removed): the die is 21,842 um2, and drc, routing, lvs,
-  bench, coverage, mutants, gatesim and equiv pass. Open on the pending
-  list: setup -18.9 ps on one clone enable, hold -24.3 ps at FF on 190
-  descriptor inputs, 258 slew pins, 3 register clock pins at up to
-  61.7 ps, and the VDD and VSS drops (0.488% and 0.530%). A trial that
-  clocks the context array's write address and enable registers from the
-  clock gates' tree met setup at sign-off (+7.0 ps; hold -22.9 ps at FF,
-  226 slew pins, by `signoff run --only slack,electrical,clocks,ir`); it
-  has no whole run yet and is left off in the committed settings. A hold ECO
-  against sign-off's parasitics (`PORT_ECO_HOLD=1`, off in the committed
-  settings) was still being tried at landing. The top was built on this
-  partition's views and routed clean (0 violations after 41 passes); its
-  ECO stage stopped when the held routing's session was killed out of
-  memory, so the top has no sign-off run on the mended RTL yet.
+- Both levels are being built again from the mended RTL, on the outlines
+  fixed at RTL freeze. The partition's settings clock the context array's
+  write address, enable and read address registers from the clock gates'
+  tree, and its whole sign-off run on that build ends `SIGNOFF OPEN`
+  (run record "sve_port and sve_top, the enables launched early and the
+  hold ECO"): setup is met at +7.0 ps, and drc, routing, lvs, bench,
+  coverage, mutants, gatesim, equiv and goals pass, with 24 checks
+  passing. Open on the pending list: hold -22.9 ps at FF on 110
+  endpoints, 226 slew pins, 4 register clock pins at up to 89.5 ps, and
+  the VDD and VSS drops (0.501% and 0.484%). A hold ECO against sign-off's
+  parasitics (`PORT_ECO_HOLD=1`, off by default) has not yet routed to
+  the end: its routing stops on pins left without access.
+- The top was built on that partition's views and routed clean (0
+  violations after 22 passes). Its ECO stage left one corner spacing
+  marker after two marker rounds, so it has no bumps, hand-off or whole
+  sign-off run on the mended RTL yet; sign-off's checks without drc on
+  that database read setup -12.9 ps and hold -6.9 ps on the south row,
+  port skew 60.7 ps and 5 slew pins, with IR, grid, power and lvs
+  passing (same record).
 - The partition's layout figures in the table below come from the build
-  with the fixed outline; the top's still come from the tenth top on the
-  RTL before the mend, each with the run and commit that it names, a
-  build that is not in the build folder any more.
+  with the enables launched early; the top's still come from the tenth
+  top on the RTL before the mend, each with the run and commit that it
+  names, a build that is not in the build folder any more.
 - Release 1.0 is not made.
 
 The figures come from the runs recorded in [runs/](runs/index.rst), each on
@@ -63,16 +62,16 @@ design review (Findings from layout).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Descriptor rate per port, one service, without read-backs of that service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
-| Partition setup at SS, routed, derated | 0 | -18.9 ps on 1 endpoint (-55.5 ps on 46 on the first build from the mended RTL; +15.3 ps in the fifth build before the mend) | partition with the outline fixed at RTL freeze, whole run, 0216d1e (run record "sve_port, the outline fixed at RTL freeze") |
-| Partition hold, every mode and corner | 0 | -24.3 ps at FF on 190 descriptor inputs, -10.5 ps at TT on 35 (+0.05 ps in the sixth build before the mend) | the same run |
-| Partition slew at SS | at most 90 ps | 258 pins over, worst 315.8 ps (431 on the first build from the mended RTL; 152 with the layer adjustments before the mend) | the same run |
-| Partition IR drop | at most 0.4% | 0.488% (VDD), 0.530% (VSS) (0.399% and 0.379% at best, on the sixth build routed again before the mend) | the same run |
-| Partition clock pin slew at TT | at most 60 ps | 61.7 ps, 3 pins over (pass in the sixth build before the mend) | the same run |
+| Partition setup at SS, routed, derated | 0 | +7.0 ps, met in every mode and corner (-18.9 ps on 1 endpoint with the outline fixed at RTL freeze, without the early launch) | partition with the enables launched early, whole run, ab76e05 (run record "sve_port and sve_top, the enables launched early and the hold ECO") |
+| Partition hold, every mode and corner | 0 | -22.9 ps at FF on 110 endpoints, -2.4 ps at TT on 1 (+0.05 ps in the sixth build before the mend) | the same run |
+| Partition slew at SS | at most 90 ps | 226 pins over, worst 276.1 ps (258 with the outline fixed at RTL freeze; 152 with the layer adjustments before the mend) | the same run |
+| Partition IR drop | at most 0.4% | 0.501% (VDD), 0.484% (VSS) (0.399% and 0.379% at best, on the sixth build routed again before the mend) | the same run |
+| Partition clock pin slew at TT | at most 60 ps | 89.5 ps, 4 pins over (61.7 ps, 3 pins, with the outline fixed at RTL freeze; pass in the sixth build before the mend) | the same run |
 | Partition equivalence and RTL comparison | every register equal | pass (equiv 6 of 6, rtl 6 of 6) | the same run |
 | Partition gate-level bench | every run passes | 24 of 24 | the same run |
 | Partition power (workload) | reported | 76.2 mW | the same run |
-| Partition global routing overflow | none | 0 at every full route of the global-route stage, 42.9% use at the last | the same build |
-| Partition detailed routing and DRC | no violation | 0 after 17 passes; sign-off: routing 0, drc 3 of 3, LVS clean | the same build and run |
+| Partition global routing overflow | none | 0 at every full route of the global-route stage | the same build |
+| Partition detailed routing and DRC | no violation | 0 after 15 passes; sign-off: routing 0, drc passes, LVS clean | the same build and run |
 | Top setup, routed, derated, every corner and mode | 0 | +0.51 ps at SS (`desc_data[782]` into port 6's south row); -33.7 ps on 1,017 endpoints in the tenth build before the south window ECO | top's current build, sign-off checks without drc (`top23b`), 1e31b28; tenth build, b97997e |
 | Top hold, every mode and corner | 0 | +0.011 ps at SS, +2.88 ps at FF (south inputs); -29.7 ps at FF on 334 endpoints before the ECO | the same runs |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 27.1 ps at SS, 35.8 ps at TT | top's current build (`top23b`), 1e31b28 |
@@ -86,7 +85,7 @@ design review (Findings from layout).
 | Mutants caught, partition | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20), one more in each draw proved equivalent by sign-off | `signoff run --only lock,design,bench,coverage,mutants` on the mended RTL, 175ef77 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | the same run at the top, 175ef77 |
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.2% of lines (994 of 1,002) and 99.3% of branches (409 of 412) | the same runs, 175ef77 |
-| Sign-off of the partition | SIGNOFF PASS | FAIL with 23 checks passing; failed: goals, only on the stale die-area pending row (removed); open: slack, electrical, clocks, ir | partition with the outline fixed at RTL freeze, whole run, 0216d1e (run record "sve_port, the outline fixed at RTL freeze") |
+| Sign-off of the partition | SIGNOFF PASS | OPEN with 24 checks passing; open: slack (hold), electrical, clocks, ir | partition with the enables launched early, whole run, ab76e05 (run record "sve_port and sve_top, the enables launched early and the hold ECO") |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
@@ -96,17 +95,18 @@ design review (Findings from layout).
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
-partition's equivalence, RTL comparison, gate-level bench, power, routing,
-drc and die area on the build with the fixed outline; the floorplan and
+partition's setup, equivalence, RTL comparison, gate-level bench, power,
+routing, drc and die area on the build with the enables launched early; the floorplan and
 scan check at both levels; `signoff --early` at both levels; the scan shift
 simulation and the four-state reset simulation. The top's setup, hold,
 slew, IR drop, routing and clocks were closed on its build before the
 mend, which is no longer current.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and what
-limits it: the partition's setup, hold, slew, clock pin slew and VDD and
-VSS drops; the top's level check (the partition must pass first) and its
-whole sign-off run on the mended RTL, not yet made; and among the
+limits it: the partition's hold, slew, clock pin slew and VDD and VSS
+drops; the top's level check (the partition must pass first) and its
+whole sign-off run on the mended RTL, not yet made (its ECO stage left
+one routing marker, not on the pending list); and among the
 project's own checks the partition's clock-path slew on the root's first
 branches, its clock insertion against the plan's budget, the clock trunks
 that leave their layers, and flat timing (last measured on the builds
