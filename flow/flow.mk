@@ -207,14 +207,17 @@ top-final: top-route
 # check runs on the result, and while it fails, the nets of its markers are
 # released and the held routing runs again (flow/scripts/eco_marker_seeds.py,
 # eco_held_stage.tcl), up to TOP_ECO_MARKER_ROUNDS times; the stage fails if
-# markers are left. Then, on sign-off's parasitics of that database, the
+# markers are left. On the top built on the partition with the enables
+# launched early, the rounds took 32 markers to 1, 1 and 0 (run record
+# "sve_port and sve_top, the enables launched early and the hold ECO").
+# Then, on sign-off's parasitics of that database, the
 # south hold buffers' flavours once more (flow/scripts/top_south_swaps.tcl,
 # no routing) and the final files again. Done once for each routed database.
 # TOP_ECO=1 (the default) runs it ahead of the bumps.
 TOP_ECO ?= 1
 TOP_ECO_OUT ?= build/eco/sve_top
 TOP_ECO_DONE = $(call results,sve_top)/eco_route.done
-TOP_ECO_MARKER_ROUNDS := 2
+TOP_ECO_MARKER_ROUNDS := 3
 
 top_eco_markers = round=0; \
 	while ! signoff run signoff/sve_top.toml --only routing -j 3 --out $(TOP_ECO_OUT)/routing$$round; do \

@@ -147,11 +147,19 @@ of 1,181 port registers), electrical (5 pins at SS, worst 98.1 ps at
 Layout picture of that database:
 ``runs/pictures/sve_top_early_launch_6_final.png``.
 
+A third marker round was then run on that database with the commands of
+``make top-eco``'s recipe from round 2 on (a scratch script, 19:39): it
+released the marker's 2 nets, routed them with the other wires held, and
+sign-off's routing check passed, 6 of 6 items (19:59). The flow's marker
+rounds are now three (``TOP_ECO_MARKER_ROUNDS``). The flavour pass, the
+bumps and the final files after it were running at landing and have not
+been read; the checks above were read before this round.
+
 Open
 ----
 
 - Partition: hold, slew, register clock pin slew and the drops, as the
   pending list gives them.
-- Top: the ECO stage's last routing marker, then its flavour pass, bumps,
-  ``make handoff`` and a whole sign-off run; its setup, hold, port skew
-  and slew above were read before the flavour pass.
+- Top: its flavour pass and bumps (running at landing), ``make handoff``
+  and a whole sign-off run; its setup, hold, port skew and slew above were
+  read before the third marker round and the flavour pass.
