@@ -43,9 +43,10 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   the end: its routing stops on pins left without access.
 - The top was built on that partition's views and routed clean (0
   violations after 22 passes). Its ECO stage left one corner spacing
-  marker after two marker rounds, so it has no bumps, hand-off or whole
-  sign-off run on the mended RTL yet; sign-off's checks without drc on
-  that database read setup -12.9 ps and hold -6.9 ps on the south row,
+  marker after two marker rounds, and a third round cleared it (the stage
+  now makes three); its flavour pass, bumps, hand-off and whole sign-off
+  run on the mended RTL are not made yet. Sign-off's checks without drc
+  before the third round read setup -12.9 ps and hold -6.9 ps on the south row,
   port skew 60.7 ps and 5 slew pins, with IR, grid, power and lvs
   passing (same record).
 - The partition's layout figures in the table below come from the build
@@ -105,8 +106,7 @@ mend, which is no longer current.
 Open, each in [signoff/pending](signoff/pending) with its figure and what
 limits it: the partition's hold, slew, clock pin slew and VDD and VSS
 drops; the top's level check (the partition must pass first) and its
-whole sign-off run on the mended RTL, not yet made (its ECO stage left
-one routing marker, not on the pending list); and among the
+whole sign-off run on the mended RTL, not yet made; and among the
 project's own checks the partition's clock-path slew on the root's first
 branches, its clock insertion against the plan's budget, the clock trunks
 that leave their layers, and flat timing (last measured on the builds
