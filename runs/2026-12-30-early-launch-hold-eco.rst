@@ -151,15 +151,24 @@ A third marker round was then run on that database with the commands of
 ``make top-eco``'s recipe from round 2 on (a scratch script, 19:39): it
 released the marker's 2 nets, routed them with the other wires held, and
 sign-off's routing check passed, 6 of 6 items (19:59). The flow's marker
-rounds are now three (``TOP_ECO_MARKER_ROUNDS``). The flavour pass, the
-bumps and the final files after it were running at landing and have not
-been read; the checks above were read before this round.
+rounds are now three (``TOP_ECO_MARKER_ROUNDS``). The script then made
+the flavour pass (132 south hold buffers made faster over three rounds;
+"south paths now hold -6.9 ps, setup 0.5 ps in this view") and the final
+files (20:09); the stage's done file was then touched and the bumps'
+feed file written again (unchanged), as ``make top-bumps`` would. The
+same checks on that database (20:15 to 20:27, ``--out``
+``build/signoff/top_eco_check2``; not a whole run, no drc): ``SIGNOFF
+FAIL``, 6 passed (parasitics, grid, power, routing, lvs, ir); setup met
+in every mode and corner; failed: hold -6.9 ps at FF on 115 of 22,205
+endpoints (port 6's south row into the partition's ``desc_data[13]``),
+port skew 60.7 ps against 55.6 ps at SS (130 of 1,181 port registers),
+5 slew pins at SS (worst 98.1 ps at ``clkbuf_0_ring_clk/A``); open:
+levels.
 
 Open
 ----
 
 - Partition: hold, slew, register clock pin slew and the drops, as the
   pending list gives them.
-- Top: its flavour pass and bumps (running at landing), ``make handoff``
-  and a whole sign-off run; its setup, hold, port skew and slew above were
-  read before the third marker round and the flavour pass.
+- Top: hold at FF into the partition's descriptor inputs, port skew and
+  5 slew pins, then ``make handoff`` and a whole sign-off run.

@@ -44,11 +44,11 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
 - The top was built on that partition's views and routed clean (0
   violations after 22 passes). Its ECO stage left one corner spacing
   marker after two marker rounds, and a third round cleared it (the stage
-  now makes three); its flavour pass, bumps, hand-off and whole sign-off
-  run on the mended RTL are not made yet. Sign-off's checks without drc
-  before the third round read setup -12.9 ps and hold -6.9 ps on the south row,
-  port skew 60.7 ps and 5 slew pins, with IR, grid, power and lvs
-  passing (same record).
+  now makes three). After its flavour pass, sign-off's checks without drc
+  read setup met, hold -6.9 ps at FF on the south row into the
+  partition's descriptor inputs, port skew 60.7 ps and 5 slew pins, with
+  routing, IR, grid, power and lvs passing (same record). Its hand-off and
+  whole sign-off run on the mended RTL are not made yet.
 - The partition's layout figures in the table below come from the build
   with the enables launched early; the top's still come from the tenth
   top on the RTL before the mend, each with the run and commit that it
