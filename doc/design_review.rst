@@ -548,10 +548,12 @@ Findings from layout
        24.3 ps at FF after the global-route stage had met its 10 ps margin.
      - Setup closed, hold open. The partition's settings put the write
        address, enable and read address registers on the gates' tree
-       (flow/scripts/early_launch.tcl); its whole run met setup (+7.0 ps)
-       with hold at FF -22.9 ps on 110 endpoints. The hold ECO against
+       (flow/scripts/early_launch.tcl); its whole run on the build from
+       the checkout met setup (+11.1 ps) with hold at FF -32.8 ps on 192
+       endpoints (-22.9 ps on 110 on trial C). The hold ECO against
        sign-off's parasitics (``PORT_ECO_HOLD=1``) has not routed to the
        end: its routing stops on pins left without access.
      - Run records "sve_port, the outline fixed at RTL freeze" and
        "sve_port and sve_top, the enables launched early and the hold
-       ECO"; pending row sve_port:slack:hold
+       ECO" and "Both levels built again from the checkout"; pending
+       row sve_port:slack:hold

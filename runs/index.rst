@@ -714,3 +714,25 @@ Overflow and DRC counts come from global and detailed routing.
      - sign-off routing: 1 corner spacing marker
      - not read
      - 2026-12-30-early-launch-hold-eco
+   * - Partition built from the checkout, whole run
+     - sve_port
+     - 29485f7
+     - routed, signoff run
+     - +11.1 ps
+     - 0
+     - -32.8 ps (FF)
+     - 0
+     - router 0 after 14 passes; sign-off drc and routing pass
+     - 11,690 um2
+     - 2026-12-31-rebuild-from-checkout
+   * - Top on that partition's views, clock tree
+     - sve_top
+     - 29485f7
+     - clock tree (flow's report)
+     - -19 ps
+     - 72 ps
+     - -20 ps
+     - not run
+     - not run
+     - 7,802 um2
+     - 2026-12-31-rebuild-from-checkout

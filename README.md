@@ -29,30 +29,32 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   "Two RTL defects: the colour rule and a core reset at the ring
   crossing"). The bench, coverage and mutant checks pass at both levels on
   the mended RTL, 30 of 30 and 20 of 20 mutants caught at each.
-- Both levels are being built again from the mended RTL, on the outlines
-  fixed at RTL freeze. The partition's settings clock the context array's
-  write address, enable and read address registers from the clock gates'
-  tree, and its whole sign-off run on that build ends `SIGNOFF OPEN`
-  (run record "sve_port and sve_top, the enables launched early and the
-  hold ECO"): setup is met at +7.0 ps, and drc, routing, lvs, bench,
-  coverage, mutants, gatesim, equiv and goals pass, with 24 checks
-  passing. Open on the pending list: hold -22.9 ps at FF on 110
-  endpoints, 226 slew pins, 4 register clock pins at up to 89.5 ps, and
-  the VDD and VSS drops (0.501% and 0.484%). A hold ECO against sign-off's
-  parasitics (`PORT_ECO_HOLD=1`, off by default) has not yet routed to
-  the end: its routing stops on pins left without access.
-- The top was built on that partition's views and routed clean (0
-  violations after 22 passes). Its ECO stage left one corner spacing
-  marker after two marker rounds, and a third round cleared it (the stage
-  now makes three). After its flavour pass, sign-off's checks without drc
-  read setup met, hold -6.9 ps at FF on the south row into the
-  partition's descriptor inputs, port skew 60.7 ps and 5 slew pins, with
-  routing, IR, grid, power and lvs passing (same record). Its hand-off and
-  whole sign-off run on the mended RTL are not made yet.
+- The partition's last finished layout carries the mended RTL: `make
+  port-views` from RTL at 29485f7 (the RTL of 6a4ce9c), in an empty build
+  folder. Its whole sign-off run ends `SIGNOFF OPEN` with 24 checks
+  passing (run record "Both levels built again from the checkout"): setup
+  is met at +11.1 ps, and drc, routing, lvs, equiv, rtl, bench, coverage,
+  mutants, gatesim (on the final netlist) and goals pass. Open on the
+  pending list: hold -32.8 ps at FF on 192 endpoints (-15.3 ps at TT on
+  47), 175 slew pins, 3 register clock pins at up to 81.8 ps, and the VDD
+  and VSS drops (0.495% and 0.493%). Its hand-off views are made (`make
+  handoff`). A hold ECO against sign-off's parasitics (`PORT_ECO_HOLD=1`,
+  off by default) has not yet routed to the end: its routing stops on
+  pins left without access.
+- The top's last finished layout with a whole sign-off run is the ECO'd
+  tenth top with the sixth partition, at df9ef26, on the RTL before the
+  mend (run record "Whole sign-off runs of the current builds"). A top on
+  an earlier build of the mended partition went through its ECO stage,
+  where sign-off's checks without drc read setup met, hold -6.9 ps at FF,
+  port skew 60.7 ps and 5 slew pins (run record "sve_port and sve_top,
+  the enables launched early and the hold ECO"). The top on the
+  partition above was being built (`make top-bumps`, past its clock tree)
+  when this was written; its hand-off and whole sign-off run are not
+  made.
 - The partition's layout figures in the table below come from the build
-  with the enables launched early; the top's still come from the tenth
-  top on the RTL before the mend, each with the run and commit that it
-  names, a build that is not in the build folder any more.
+  above; the top's still come from the tenth top on the RTL before the
+  mend, each with the run and commit that it names, a build that is not
+  in the build folder any more.
 - Release 1.0 is not made.
 
 The figures come from the runs recorded in [runs/](runs/index.rst), each on
@@ -63,16 +65,16 @@ design review (Findings from layout).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Descriptor rate per port, one service, without read-backs of that service | at least 450 M/s | 450 M/s | bench `test=workload`, 71b3728; sign-off bench on the rebuilt partition, 59e0442 |
-| Partition setup at SS, routed, derated | 0 | +7.0 ps, met in every mode and corner (-18.9 ps on 1 endpoint with the outline fixed at RTL freeze, without the early launch) | partition with the enables launched early, whole run, ab76e05 (run record "sve_port and sve_top, the enables launched early and the hold ECO") |
-| Partition hold, every mode and corner | 0 | -22.9 ps at FF on 110 endpoints, -2.4 ps at TT on 1 (+0.05 ps in the sixth build before the mend) | the same run |
-| Partition slew at SS | at most 90 ps | 226 pins over, worst 276.1 ps (258 with the outline fixed at RTL freeze; 152 with the layer adjustments before the mend) | the same run |
-| Partition IR drop | at most 0.4% | 0.501% (VDD), 0.484% (VSS) (0.399% and 0.379% at best, on the sixth build routed again before the mend) | the same run |
-| Partition clock pin slew at TT | at most 60 ps | 89.5 ps, 4 pins over (61.7 ps, 3 pins, with the outline fixed at RTL freeze; pass in the sixth build before the mend) | the same run |
+| Partition setup at SS, routed, derated | 0 | +11.1 ps, met in every mode and corner (+7.0 ps on trial C; -18.9 ps on 1 endpoint with the outline fixed at RTL freeze, without the early launch) | partition built from the checkout, whole run, 29485f7 (run record "Both levels built again from the checkout") |
+| Partition hold, every mode and corner | 0 | -32.8 ps at FF on 192 endpoints, -15.3 ps at TT on 47 (-22.9 ps at FF on trial C; +0.05 ps in the sixth build before the mend) | the same run |
+| Partition slew at SS | at most 90 ps | 175 pins over, worst 193.2 ps (226 on trial C; 152 with the layer adjustments before the mend) | the same run |
+| Partition IR drop | at most 0.4% | 0.495% (VDD), 0.493% (VSS) (0.399% and 0.379% at best, on the sixth build routed again before the mend) | the same run |
+| Partition clock pin slew at TT | at most 60 ps | 81.8 ps, 3 pins over (89.5 ps, 4 pins, on trial C; pass in the sixth build before the mend) | the same run |
 | Partition equivalence and RTL comparison | every register equal | pass (equiv 6 of 6, rtl 6 of 6) | the same run |
 | Partition gate-level bench | every run passes | 24 of 24 | the same run |
 | Partition power (workload) | reported | 76.2 mW | the same run |
 | Partition global routing overflow | none | 0 at every full route of the global-route stage | the same build |
-| Partition detailed routing and DRC | no violation | 0 after 15 passes; sign-off: routing 0, drc passes, LVS clean | the same build and run |
+| Partition detailed routing and DRC | no violation | 0 after 14 passes, 631.8 mm; sign-off: routing 0, drc passes, LVS clean | the same build and run |
 | Top setup, routed, derated, every corner and mode | 0 | +0.51 ps at SS (`desc_data[782]` into port 6's south row); -33.7 ps on 1,017 endpoints in the tenth build before the south window ECO | top's current build, sign-off checks without drc (`top23b`), 1e31b28; tenth build, b97997e |
 | Top hold, every mode and corner | 0 | +0.011 ps at SS, +2.88 ps at FF (south inputs); -29.7 ps at FF on 334 endpoints before the ECO | the same runs |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 27.1 ps at SS, 35.8 ps at TT | top's current build (`top23b`), 1e31b28 |
@@ -86,7 +88,7 @@ design review (Findings from layout).
 | Mutants caught, partition | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20), one more in each draw proved equivalent by sign-off | `signoff run --only lock,design,bench,coverage,mutants` on the mended RTL, 175ef77 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 100% (30 of 30), 100% (20 of 20) | the same run at the top, 175ef77 |
 | Line and branch coverage of the RTL | at least 90% of each | partition 100% of lines (617) and branches (233); top 99.2% of lines (994 of 1,002) and 99.3% of branches (409 of 412) | the same runs, 175ef77 |
-| Sign-off of the partition | SIGNOFF PASS | OPEN with 24 checks passing; open: slack (hold), electrical, clocks, ir | partition with the enables launched early, whole run, ab76e05 (run record "sve_port and sve_top, the enables launched early and the hold ECO") |
+| Sign-off of the partition | SIGNOFF PASS | OPEN with 24 checks passing; open: slack (hold), electrical, clocks, ir | partition built from the checkout, whole run, 29485f7 (run record "Both levels built again from the checkout") |
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
@@ -97,7 +99,7 @@ design review (Findings from layout).
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
 partition's setup, equivalence, RTL comparison, gate-level bench, power,
-routing, drc and die area on the build with the enables launched early; the floorplan and
+routing, drc and die area on the build from the checkout; the floorplan and
 scan check at both levels; `signoff --early` at both levels; the scan shift
 simulation and the four-state reset simulation. The top's setup, hold,
 slew, IR drop, routing and clocks were closed on its build before the
