@@ -134,7 +134,9 @@ Top
 synthesis 20,761 cells (02:46); placement 44,832 cells, utilization
 82.3%, WNS -55 ps at WC, hold -22 ps at BC (03:07); clock tree 49,229
 cells, WNS -19 ps (TNS -72 ps), hold -20 ps (03:20). Picture of the
-placement: ``runs/pictures/sve_top_rebuild_3_place.png``. Global and
-detailed routing, the final stage, the ECO stage with its three marker
+placement: ``runs/pictures/sve_top_rebuild_3_place.png``. Global routing:
+0 overflow, 635,381 um, 12.3% of the resources used (03:38). Detailed
+routing (10,107 violations at 70% of its first pass at 03:57), the final
+stage, the ECO stage with its three marker
 rounds and the flavour pass were still to run when this record was
 written; the top's hand-off and its whole sign-off run follow them.
