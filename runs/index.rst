@@ -736,3 +736,25 @@ Overflow and DRC counts come from global and detailed routing.
      - not run
      - 7,802 um2
      - 2026-12-31-rebuild-from-checkout
+   * - Top from a clean checkout, ``make signoff`` on two other machines
+     - sve_top
+     - 2514376
+     - routed, whole run (only the items failing outside the pending list read)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 8,095 um2
+     - 2026-12-31-top-ring-clock-record
+   * - Top on the placed partition's views, the ring clock's port net
+     - sve_top
+     - 2514376
+     - clock tree (flow's report)
+     - -89 ps
+     - -2.21 ns
+     - -493 ps
+     - not run
+     - not run
+     - 8,743 um2
+     - 2026-12-31-top-ring-clock-record

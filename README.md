@@ -41,16 +41,30 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   handoff`). A hold ECO against sign-off's parasitics (`PORT_ECO_HOLD=1`,
   off by default) has not yet routed to the end: its routing stops on
   pins left without access.
-- The top's last finished layout with a whole sign-off run is the ECO'd
-  tenth top with the sixth partition, at df9ef26, on the RTL before the
-  mend (run record "Whole sign-off runs of the current builds"). A top on
+- The top's last whole sign-off run recorded here, and the one that wrote
+  the top's rows of `runs/signoff.csv`, is that of the ECO'd tenth top with
+  the sixth partition, at df9ef26, on the RTL before the mend (run record
+  "Whole sign-off runs of the current builds"). A top on
   an earlier build of the mended partition went through its ECO stage,
   where sign-off's checks without drc read setup met, hold -6.9 ps at FF,
   port skew 60.7 ps and 5 slew pins (run record "sve_port and sve_top,
-  the enables launched early and the hold ECO"). The top on the
-  partition above was being built (`make top-bumps`, past its clock tree)
-  when this was written; its hand-off and whole sign-off run are not
-  made.
+  the enables launched early and the hold ECO").
+- `make signoff` from a clean checkout of 2514376, run on two other
+  machines whose build folders and reports are not in this repository,
+  fails on four items that are now on the pending list (run record
+  "sve_top from a clean checkout: the ring clock pin and the record"):
+  one slew pin at SS in both modes, `clkbuf_0_ring_clk/A` at 92.42 ps
+  against 90 ps, and the top's record of cell area (8,095 um2 against
+  7,655.8 um2) and power (623.06 mW against 13.082 mW). The recorded
+  power counts the top's own cells alone, since the run that wrote it
+  found no run of the partition; the new figure counts the eight
+  partitions too. Only a whole run with `--record` on a top built from
+  the checkout renews the record. The slew pin is the input of the ring
+  clock tree's root buffer: in a trial top at 2514376 the tree builder put
+  that buffer 132.3 um from the `ring_clk` pin, with no buffer between,
+  and the step that puts a root buffer back at its pin runs at
+  the partition only. The other figures of those runs were not read
+  here.
 - The partition's layout figures in the table below come from the build
   above; the top's still come from the tenth top on the RTL before the
   mend, each with the run and commit that it names, a build that is not
@@ -79,7 +93,8 @@ design review (Findings from layout).
 | Top hold, every mode and corner | 0 | +0.011 ps at SS, +2.88 ps at FF (south inputs); -29.7 ps at FF on 334 endpoints before the ECO | the same runs |
 | Top clock port skew and clock pin slew | at most 55.6 ps, 60 ps | 27.1 ps at SS, 35.8 ps at TT | top's current build (`top23b`), 1e31b28 |
 | Top IR drop | at most 1.6% | 0.949% (VDD), 0.997% (VSS), with each partition drawing 75.65 mW | the same run |
-| Top slew at SS | at most 90 ps | 0 pins over, worst 89.0 ps (7 `rpt_data` ports over before the ECO) | the same run |
+| Top slew at SS | at most 90 ps | 1 pin over in both modes, `clkbuf_0_ring_clk/A` at 92.42 ps (98.1 ps and 5 pins on the top on an earlier build of the mended partition; 0 pins over, worst 89.0 ps, on the ECO'd tenth top before the mend) | `make signoff` from a clean checkout of 2514376, on two other machines (run record "sve_top from a clean checkout: the ring clock pin and the record"); tenth top, `top23b`, 1e31b28 |
+| Top record (`runs/signoff.csv`) | main figures within 2% of the record | cell area 8,095 um2 against 7,655.8 um2 recorded, power 623.06 mW against 13.082 mW recorded (the recorded run counted the top's own cells alone) | the same `make signoff` |
 | Top global and detailed routing | no overflow, no violation | 0 overflow; 0 violations after 23 passes, 548.5 mm; after the ECO's held routing, 0 routing violations at sign-off | tenth build, b97997e; current build (`top23b`), 1e31b28 |
 | Partition starting utilization | 53% | 53.0% in the fixed outline, 21,842 um2 (65.8% after the tree, hold buffers and repair) | `port-floorplan`, the same build |
 | SLVT share of cells | at most 28% | 13.6% partition, 7.5% top, 13.2% of the whole block (routed) | layout figures on the final files of both levels |
@@ -94,7 +109,7 @@ design review (Findings from layout).
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
 | Clock-path slew at every clock-tree pin, flat | at most 60 ps | 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
 | Flat timing of the top with its partitions | 0 slack | setup -38.1 ps at SS (south inputs), +100.5 ps at FF; hold +23.5 ps at SS, -13.1 ps at FF (output `rpt_data[39]`), functional mode; -76.5 and -47.8 ps on the tenth top before its ECO | `make flat-timing` on the whole runs of the top's current build and the sixth partition, df9ef26 (run record "Whole sign-off runs of the current builds") |
-| Sign-off of the top | SIGNOFF PASS | current build's whole run: FAIL with 27 checks passing; drc failed on one marker, the partition's V1.S.2 marker seen in partition 5 (design review L22); levels open | `signoff run signoff/sve_top.toml`, current build, df9ef26 (run record "Whole sign-off runs of the current builds") |
+| Sign-off of the top | SIGNOFF PASS | top built from a clean checkout of 2514376: FAIL on one slew pin and the record's cell area and power beyond the pending list (its other items not read here); ECO'd tenth top's whole run: FAIL with 27 checks passing, drc failed on one marker, the partition's V1.S.2 marker seen in partition 5 (design review L22), levels open | `make signoff` from a clean checkout of 2514376, on two other machines (run record "sve_top from a clean checkout: the ring clock pin and the record"); `signoff run signoff/sve_top.toml`, tenth top, df9ef26 (run record "Whole sign-off runs of the current builds") |
 
 Closed: the bench, coverage and the mutants at both levels (the survivors
 caught by new tests or proved equivalent, `make mutant-proofs`), the
@@ -107,8 +122,10 @@ mend, which is no longer current.
 
 Open, each in [signoff/pending](signoff/pending) with its figure and what
 limits it: the partition's hold, slew, clock pin slew and VDD and VSS
-drops; the top's level check (the partition must pass first) and its
-whole sign-off run on the mended RTL, not yet made; and among the
+drops; the top's level check (the partition must pass first), its slew
+pin at the ring clock's root buffer (92.42 ps against 90 ps) and its
+record of cell area and power, which a whole run with `--record` on a top
+built from the checkout renews; and among the
 project's own checks the partition's clock-path slew on the root's first
 branches, its clock insertion against the plan's budget, the clock trunks
 that leave their layers, and flat timing (last measured on the builds
