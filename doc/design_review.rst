@@ -312,7 +312,11 @@ Findings from layout
        over at SS, most on the gates' own nets, which were routed on M3 and
        M4. Sixth build, with the widest groups split again: 15 pins, the
        root's first branches at 135.1 ps and register pins at 63.1 ps at
-       worst; sign-off's clock-pin slew passes. Open
+       worst; sign-off's clock-pin slew passes. Top built from 2514376:
+       ``clkbuf_0_ring_clk/A``, the ring clock's root buffer input on the
+       port's own net, at 92.42 ps at SS by sign-off's slew check (run
+       record "sve_top from a clean checkout: the ring clock pin and the
+       record"). Open
    * - L9
      - Serious. Partition IR drop 0.86% and 0.82% against 0.4%.
      - The macro grid of the grid trial, with its own M5 straps over the

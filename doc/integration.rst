@@ -117,8 +117,10 @@ of transition on clock paths and 90 ps on data, from the clock pin on, so
 drive ``core_clk`` and ``ring_clk`` at least as strongly as the
 BUFx4_ASAP7_75t_R that sign-off puts at each clock pin. With that
 driver, the top built from 2514376 has 92.42 ps at SS at
-``clkbuf_0_ring_clk/A``, the input of the ring clock tree's root buffer,
-over the 90 ps limit: a miss on the pending list (README, Status).
+``clkbuf_0_ring_clk/A``, the input of the ring clock tree's root buffer.
+That pin is a load of the ``ring_clk`` port's own net, so it is held to
+the 60 ps limit of clock paths and misses it by 32.4 ps. The miss is on
+the pending list (README, Status).
 
 The top's ``core_clk`` trunk is an H-tree of buffers on M6 along the north
 strip, with an M7 drop to each partition's clock pin and a copy along the

@@ -32,6 +32,14 @@ Every other failing item of those runs was on the pending list. Their
 other figures (the top's slack, clocks, drops, routing and drc) were not
 read here, and are not stated in this record or in the README.
 
+The 90 ps bar of the two slew items is that of sign-off's electrical
+check, which holds every pin to the data limit. ``clkbuf_0_ring_clk/A`` is
+a load of the ``ring_clk`` port's own net, a clock net, so the limit of
+clock paths, 60 ps at SS, applies there, and the pin is 32.4 ps over it.
+The project's ``clock-slew`` check holds clock-tree pins to 60 ps, and its
+pending row now names this pin. Its report from those runs was not read
+here.
+
 The four items are now on the pending list, each with its figure. No limit
 was changed and no check was taken out.
 

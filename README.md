@@ -54,17 +54,18 @@ No sign-off run has ended `SIGNOFF PASS` at either level.
   fails on four items that are now on the pending list (run record
   "sve_top from a clean checkout: the ring clock pin and the record"):
   one slew pin at SS in both modes, `clkbuf_0_ring_clk/A` at 92.42 ps
-  against 90 ps, and the top's record of cell area (8,095 um2 against
-  7,655.8 um2) and power (623.06 mW against 13.082 mW). The recorded
-  power counts the top's own cells alone, since the run that wrote it
-  found no run of the partition; the new figure counts the eight
-  partitions too. Only a whole run with `--record` on a top built from
-  the checkout renews the record. The slew pin is the input of the ring
-  clock tree's root buffer: in a trial top at 2514376 the tree builder put
-  that buffer 132.3 um from the `ring_clk` pin, with no buffer between,
-  and the step that puts a root buffer back at its pin runs at
-  the partition only. The other figures of those runs were not read
-  here.
+  against sign-off's 90 ps bar, and the top's record of cell area (8,095
+  um2 against 7,655.8 um2) and power (623.06 mW against 13.082 mW). The
+  recorded power counts the top's own cells alone, since the run that
+  wrote it found no run of the partition; the new figure counts the
+  eight partitions too. Only a whole run with `--record` on a top built
+  from the checkout renews the record. The slew pin is the input of the
+  ring clock tree's root buffer and a load of the `ring_clk` port's net,
+  a clock-net pin, so it also misses the 60 ps limit of clock paths, by
+  32.4 ps. In a trial top at 2514376 the tree builder put that buffer
+  132.3 um from the `ring_clk` pin, with no buffer between, and the step
+  that puts a root buffer back at its pin runs at the partition only.
+  The other figures of those runs were not read here.
 - The partition's layout figures in the table below come from the build
   above; the top's still come from the tenth top on the RTL before the
   mend, each with the run and commit that it names, a build that is not
@@ -107,7 +108,7 @@ design review (Findings from layout).
 | Scan shift through every chain | every `scan_out` repeats its `scan_in` | partition: 4 chains, 14,051 flops; top: 9 chains, 122,362 flops | `make scan-shift-port`, `make scan-shift-top` on the final databases |
 | Clock trunks on their layers | M5 and M6 (partition), M6 and M7 (top) | 43 partition trunks leave them in the sixth build (23 of 350 in the fifth); 160 of 1,323 top trunks on the tenth top | `make clock-trunks`, sixth build and tenth top (b97997e) |
 | Clock-path slew at every clock-tree pin, partition | at most 60 ps | 15 of 18,488 pins over at SS, worst 135.1 ps on the root's first branches; register pins 63.1 ps at worst (289 pins and 112.4 ps in the fifth build) | `make clock-slew STA_LEVEL=sve_port`, sixth build |
-| Clock-path slew at every clock-tree pin, flat | at most 60 ps | 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
+| Clock-path slew at every clock-tree pin, flat | at most 60 ps | top built from 2514376: `clkbuf_0_ring_clk/A`, the ring clock's root buffer input, at 92.42 ps at SS as sign-off's slew check reads it (the other clock-tree pins not read); tenth top: 124 of 164,056 pins over at SS, 57 at TT, 48 at FF, worst 135.1 ps on each partition's first register branch (2,484 pins on the previous top) | `make signoff` from a clean checkout of 2514376, on two other machines (run record "sve_top from a clean checkout: the ring clock pin and the record"); `make clock-slew`, tenth top (b97997e) with the sixth partition (9352796) |
 | Flat timing of the top with its partitions | 0 slack | setup -38.1 ps at SS (south inputs), +100.5 ps at FF; hold +23.5 ps at SS, -13.1 ps at FF (output `rpt_data[39]`), functional mode; -76.5 and -47.8 ps on the tenth top before its ECO | `make flat-timing` on the whole runs of the top's current build and the sixth partition, df9ef26 (run record "Whole sign-off runs of the current builds") |
 | Sign-off of the top | SIGNOFF PASS | top built from a clean checkout of 2514376: FAIL on one slew pin and the record's cell area and power beyond the pending list (its other items not read here); ECO'd tenth top's whole run: FAIL with 27 checks passing, drc failed on one marker, the partition's V1.S.2 marker seen in partition 5 (design review L22), levels open | `make signoff` from a clean checkout of 2514376, on two other machines (run record "sve_top from a clean checkout: the ring clock pin and the record"); `signoff run signoff/sve_top.toml`, tenth top, df9ef26 (run record "Whole sign-off runs of the current builds") |
 
@@ -123,15 +124,16 @@ mend, which is no longer current.
 Open, each in [signoff/pending](signoff/pending) with its figure and what
 limits it: the partition's hold, slew, clock pin slew and VDD and VSS
 drops; the top's level check (the partition must pass first), its slew
-pin at the ring clock's root buffer (92.42 ps against 90 ps) and its
-record of cell area and power, which a whole run with `--record` on a top
-built from the checkout renews; and among the
-project's own checks the partition's clock-path slew on the root's first
-branches, its clock insertion against the plan's budget, the clock trunks
-that leave their layers, and flat timing (last measured on the builds
-before the mend: setup -38.1 ps at SS, hold -13.1 ps at FF). The hand-off
-views are built by `make handoff` and are not yet committed, since no
-level is signed off.
+pin at the ring clock's root buffer (92.42 ps at SS against sign-off's 90
+ps bar) and its record of cell area and power, which a whole run with
+`--record` on a top built from the checkout renews; and among the
+project's own checks the clock-path slew at that same pin (32.4 ps over
+the 60 ps limit of clock paths) and on the partition's first branches of
+the root, the partition's clock insertion against the plan's budget, the
+clock trunks that leave their layers, and flat timing (last measured on
+the builds before the mend: setup -38.1 ps at SS, hold -13.1 ps at FF).
+The hand-off views are built by `make handoff` and are not yet committed,
+since no level is signed off.
 
 Known weaknesses: the configuration master's stale answer after a core
 reset is no longer reached at the rated clocks, so the top's coverage
